@@ -14,13 +14,16 @@ PORT_SDC := constraints/llr_port.func.sdc
 # Pin each run to four cores, as the thread count in flow/platform.tcl assumes
 PIN := taskset -c $(PORT_CPUS)
 
-.PHONY: synth-port synth-top floorplan-port ci-port place-port abstract-port content-check
+.PHONY: synth-port synth-top floorplan-port ci-port place-port cts-port route-port final-port abstract-port content-check
 
 synth-port: $(PORT_BUILD)/synth.v
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-port: $(PORT_BUILD)/pdn.odb
 ci-port: $(PORT_BUILD)/stitch.odb
 place-port: $(PORT_BUILD)/place.odb $(PORT_BUILD)/place.png
+cts-port: $(PORT_BUILD)/cts.odb
+route-port: $(PORT_BUILD)/route.odb
+final-port: $(PORT_BUILD)/final.odb
 abstract-port: $(PORT_BUILD)/llr_port.lef
 
 # Hash each stage's inputs
@@ -51,7 +54,8 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 	$(call run_logged,$(TOOL_ENV) LEVEL=llr_top OUT=$(TOP_BUILD) RTL_FILES="$(RTL_SOURCES)" $(PIN) $(YOSYS) -c flow/synth.tcl,$(TOP_BUILD)/logs/synth.log)
 
 # Run the partition's physical stages, each from the checkpoint of the one before
-PORT_STAGES := floorplan pins macros pdn scan gpl stitch place
+PORT_STAGES := floorplan pins macros pdn scan gpl stitch place cts grt route final
+PORT_ROUTE_SETTINGS := flow/settings/llr_port_route.tcl
 floorplan_INPUTS := $(PORT_BUILD)/synth.v
 pins_INPUTS := $(PORT_BUILD)/floorplan.odb $(PORT_BUILD)/synth.v
 macros_INPUTS := $(PORT_BUILD)/pins.odb
@@ -60,6 +64,10 @@ scan_INPUTS := $(PORT_BUILD)/pdn.odb
 gpl_INPUTS := $(PORT_BUILD)/scan.odb $(PORT_SDC)
 stitch_INPUTS := $(PORT_BUILD)/gpl.odb
 place_INPUTS := $(PORT_BUILD)/stitch.odb $(PORT_SDC)
+cts_INPUTS := $(PORT_BUILD)/place.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl flow/clock_schedule.tcl
+grt_INPUTS := $(PORT_BUILD)/cts.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl
+route_INPUTS := $(PORT_BUILD)/grt.odb $(PORT_ROUTE_SETTINGS) flow/level.tcl
+final_INPUTS := $(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl
 floorplan_SCRIPT := flow/port/floorplan.tcl
 pins_SCRIPT := flow/port/pins.tcl
 macros_SCRIPT := flow/port/macros.tcl
@@ -68,21 +76,34 @@ scan_SCRIPT := flow/port/scan_swap.tcl
 gpl_SCRIPT := flow/port/global_place.tcl
 stitch_SCRIPT := flow/port/scan_stitch.tcl
 place_SCRIPT := flow/port/place.tcl
+cts_SCRIPT := flow/cts.tcl
+grt_SCRIPT := flow/global_route.tcl
+route_SCRIPT := flow/detail_route.tcl
+final_SCRIPT := flow/final.tcl
+
+# Detailed routing runs on six cores, as set in the routing settings
+PORT_ROUTE_CPUS ?= 4-7,12-13
+route_PIN := taskset -c $(PORT_ROUTE_CPUS)
 
 define port_stage
 $(PORT_BUILD)/$(1).hash: $($(1)_SCRIPT) $($(1)_INPUTS) $(PORT_COMMON) content-check
 	$$(content_hash)
 $(PORT_BUILD)/$(1).odb: $(PORT_BUILD)/$(1).hash
-	$$(call run_logged,$(TOOL_ENV) BUILD=$(PORT_BUILD) $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 $($(1)_SCRIPT),$(PORT_BUILD)/logs/$(1).log)
+	$$(call run_logged,$(TOOL_ENV) LEVEL=llr_port BUILD=$(PORT_BUILD) $(or $($(1)_PIN),$(PIN)) $(OPENROAD) -no_init -no_splash -exit -threads 4 $($(1)_SCRIPT),$(PORT_BUILD)/logs/$(1).log)
 endef
 $(foreach stage,$(PORT_STAGES),$(eval $(call port_stage,$(stage))))
 
 # Write the abstract and one timing view a corner, each in a session of its own
-$(PORT_BUILD)/abstract.hash: flow/port/abstract.tcl $(PORT_BUILD)/place.odb $(PORT_SDC) $(PORT_COMMON) content-check
+# ABSTRACT_SOURCE=cts writes them from the clock tree's database, so that the top can start ahead of routing.
+ABSTRACT_SOURCE ?= final
+$(PORT_BUILD)/abstract.hash: flow/port/abstract.tcl flow/clock_schedule.tcl $(PORT_BUILD)/$(ABSTRACT_SOURCE).odb $(PORT_SDC) \
+    $(PORT_COMMON) content-check
 	$(content_hash)
 $(PORT_BUILD)/llr_port.lef: $(PORT_BUILD)/abstract.hash
-	$(call run_logged,$(TOOL_ENV) BUILD=$(PORT_BUILD) CORNERS=slow $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/port/abstract.tcl,$(PORT_BUILD)/logs/abstract_slow.log)
-	$(call run_logged,$(TOOL_ENV) BUILD=$(PORT_BUILD) CORNERS=fast $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/port/abstract.tcl,$(PORT_BUILD)/logs/abstract_fast.log)
+	$(call run_logged,$(TOOL_ENV) BUILD=$(PORT_BUILD) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/port/abstract.tcl,$(PORT_BUILD)/logs/abstract_slow.log)
+	$(call run_logged,$(TOOL_ENV) BUILD=$(PORT_BUILD) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/port/abstract.tcl,$(PORT_BUILD)/logs/abstract_fast.log)
+
+$(PORT_BUILD)/llr_port_clock_slow.txt $(PORT_BUILD)/llr_port_slow.lib $(PORT_BUILD)/llr_port_fast.lib: $(PORT_BUILD)/llr_port.lef ;
 
 # Draw the placed partition
 $(PORT_BUILD)/place.png: $(PORT_BUILD)/place.odb flow/top/image.tcl

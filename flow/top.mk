@@ -68,6 +68,47 @@ $(TOP_BUILD)/place.hash: flow/top/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 	$(call top_run,flow/top/place.tcl,place)
 
+# Clock tree, global and detailed route, and the final database
+# The tree needs the partition's timing views and its mean insertion of each clock. Detailed routing runs
+# on eight cores, as set in the routing settings.
+TOP_ROUTE_SETTINGS := flow/settings/llr_top_route.tcl
+TOP_ROUTE_CPUS ?= 4-11
+TOP_STAGE = TMPDIR=/tmp TERM=xterm LEVEL=llr_top BUILD=$(TOP_BUILD) taskset -c $(2) openroad -no_init -no_splash -exit -threads 4 $(1)
+define top_stage_run
+	@mkdir -p $(TOP_BUILD)/logs
+	bash -o pipefail -c 'start=$$(date +%s); $(call TOP_STAGE,$(1),$(3)) 2>&1 | tee $(TOP_BUILD)/logs/$(2).log && \
+	  echo "$(2) $$(($$(date +%s) - start)) s" | tee -a $(TOP_BUILD)/logs/stage_times.txt'
+endef
+
+.PHONY: cts-top route-top final-top
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/cts.hash: flow/cts.tcl flow/level.tcl flow/clock_schedule.tcl $(TOP_COMMON) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) \
+    $(TOP_BUILD)/place.odb $(TOP_PORT_LIBS) $(PORT_BUILD)/llr_port_clock_slow.txt top-hash-check
+	$(top_hash)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
+	$(call top_stage_run,flow/cts.tcl,cts,$(TOP_CPUS))
+
+$(TOP_BUILD)/grt.hash: flow/global_route.tcl flow/level.tcl $(TOP_COMMON) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) \
+    $(TOP_BUILD)/cts.odb $(TOP_PORT_LIBS) top-hash-check
+	$(top_hash)
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash
+	$(call top_stage_run,flow/global_route.tcl,grt,$(TOP_CPUS))
+
+$(TOP_BUILD)/route.hash: flow/detail_route.tcl flow/level.tcl $(TOP_COMMON) $(TOP_ROUTE_SETTINGS) $(TOP_BUILD)/grt.odb \
+    top-hash-check
+	$(top_hash)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
+	$(call top_stage_run,flow/detail_route.tcl,route,$(TOP_ROUTE_CPUS))
+
+$(TOP_BUILD)/final.hash: flow/final.tcl flow/level.tcl $(TOP_COMMON) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) \
+    $(TOP_BUILD)/route.odb $(TOP_PORT_LIBS) top-hash-check
+	$(top_hash)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
+	$(call top_stage_run,flow/final.tcl,final,$(TOP_CPUS))
+
 # Write the drop analysis's feed points from the bumps
 power-sources-top: $(TOP_BUILD)/power_sources.toml
 $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb flow/top/power_sources.tcl

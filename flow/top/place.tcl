@@ -13,9 +13,11 @@ read_sdc $sdc_file
 set block [ord::get_db_block]
 
 # repair and legalize
+# The PCS stage flops crowd the short rows along the notch, where the default reach of 500 sites and 100
+# rows left one unplaced (DPL-0036). Twice that reach places it.
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement
 estimate_parasitics -placement
 

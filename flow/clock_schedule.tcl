@@ -1,0 +1,258 @@
+# Scheduled clock pins
+
+# Detach the scheduled clock pins from their clock net
+# The tree builder puts macro clock pins on a tree of their own and ignores pin latencies, so the
+# scheduled pins leave the clock net before the tree is built and are hung on it afterwards. Returns a
+# list of {instance pin offset clock} for each detached pin, where the clock is the port that drove it.
+proc clock_schedule_detach {plan} {
+  set block [ord::get_db_block]
+  set detached {}
+  foreach {pattern offset} $plan {
+    lassign [split $pattern /] master_name pin_name
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} continue
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "clock_schedule: [$inst getName]/$pin_name is not connected"
+      }
+      set clock [[$iterm getNet] getName]
+      if {[$block findBTerm $clock] eq "NULL"} {
+        error "clock_schedule: [$inst getName]/$pin_name is not on a clock port's net"
+      }
+      $iterm disconnect
+      lappend detached [list [$inst getName] $pin_name $offset $clock]
+    }
+  }
+  puts "clock_schedule: detached [llength $detached] clock pins"
+  return $detached
+}
+
+# Find the buffered nets of a clock tree
+# The walk goes through buffers only, so gated branches are never a tap.
+proc clock_schedule_tree_nets {port_name} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port_name] getNet]
+  set nets [list $root]
+  set todo [list $root]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUFx* [$master getName]]} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Mean clock arrival at the flops of one clock, in ps
+# Macros are left out, since their pins are the scheduled ones.
+proc clock_schedule_mean_arrival {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock_schedule: no flops on $clock_name"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Find a pin by its instance's database name, whose brackets are literal
+proc clock_schedule_pin {inst_name pin_name} {
+  return [get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin_name]
+}
+
+proc clock_schedule_arrival {inst_name pin_name} {
+  return [get_property [clock_schedule_pin $inst_name $pin_name] arrival_max_rise]
+}
+
+# Arrival at a net's driver, in ps
+# The clock port itself counts as zero, the clocks' source latency.
+proc clock_schedule_net_arrival {net port_name} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_schedule_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return 0.0
+}
+
+proc clock_schedule_net_center {net} {
+  set box [$net getTermBBox]
+  if {$box eq "NULL" || [$box dx] < 0} {
+    return {0 0}
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# List the taps of a tree: each buffered net with its driver's arrival and its center
+proc clock_schedule_taps {port_name} {
+  set taps {}
+  foreach net [clock_schedule_tree_nets $port_name] {
+    lappend taps [list $net [clock_schedule_net_arrival $net $port_name] {*}[clock_schedule_net_center $net]]
+  }
+  return $taps
+}
+
+# Pick the tap whose arrival, plus the stage delay and its wire, comes nearest the target
+proc clock_schedule_pick {taps x y target stage_ps wire_ps_per_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best {}
+  set best_error 1e9
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set error [expr {abs($arrival + $stage_ps + $wire_ps_per_um * $distance - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  return $best
+}
+
+proc clock_schedule_pin_center {inst_name pin_name} {
+  set box [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Hang each detached pin on the tree
+# Each pin gets a buffer of its own beside it, fed from the tap that comes nearest its target, the mean
+# flop arrival of its clock plus the pin's offset. The clocks are named as their ports. Returns a list of
+# {instance pin offset clock buffer}.
+proc clock_schedule_attach {detached buffer_master stage_ps wire_ps_per_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  estimate_parasitics -placement
+  set hung {}
+  foreach pin $detached {
+    lassign $pin inst_name pin_name offset clock
+    if {![info exists mean($clock)]} {
+      set mean($clock) [clock_schedule_mean_arrival $clock]
+      set taps($clock) [clock_schedule_taps $clock]
+    }
+    lassign [clock_schedule_pin_center $inst_name $pin_name] x y
+    set tap [clock_schedule_pick $taps($clock) $x $y [expr {$mean($clock) + $offset}] $stage_ps $wire_ps_per_um]
+
+    # Place the buffer beside the pin, on the logic side
+    set name clksched_${inst_name}_$pin_name
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $master $name]
+    set inst [$block findInst $inst_name]
+    set side [expr {[$inst getOrient] eq "MY" ? [[$inst getBBox] xMax] + 2 * $dbu : [[$inst getBBox] xMin] - 2 * $dbu - [$master getWidth]}]
+    $buffer setLocation $side [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm $pin_name] connect $net
+    lappend hung [list $inst_name $pin_name $offset $clock $name]
+  }
+  puts "clock_schedule: hung [llength $hung] clock pins"
+  return $hung
+}
+
+# Trim each hung pin toward its target
+# A pin more than the tolerance off its target moves to the tap that the measured stage delay points at.
+proc clock_schedule_trim {hung tolerance_ps wire_ps_per_um} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $hung {
+    lassign $entry inst_name pin_name offset clock buffer_name
+    if {![info exists mean($clock)]} {
+      set mean($clock) [clock_schedule_mean_arrival $clock]
+      set taps($clock) [clock_schedule_taps $clock]
+    }
+    set target [expr {$mean($clock) + $offset}]
+    set arrival [clock_schedule_arrival $inst_name $pin_name]
+    if {abs($arrival - $target) <= $tolerance_ps} continue
+    set input [[$block findInst $buffer_name] findITerm A]
+    set stage [expr {$arrival - [clock_schedule_net_arrival [$input getNet] $clock]}]
+    lassign [clock_schedule_pin_center $inst_name $pin_name] x y
+    set tap [clock_schedule_pick $taps($clock) $x $y $target $stage $wire_ps_per_um]
+    if {$tap ne [$input getNet]} {
+      $input disconnect
+      $input connect $tap
+      incr moved
+    }
+  }
+  puts "clock_schedule: moved $moved buffers to other taps"
+  return $moved
+}
+
+# Report each hung pin against its target
+proc clock_schedule_report {hung file_name} {
+  estimate_parasitics -placement
+  set out [open $file_name w]
+  puts $out [format "%-40s %-8s %-10s %8s %10s %10s %8s" instance pin clock plan_ps target_ps arrival_ps error_ps]
+  set worst 0.0
+  foreach entry $hung {
+    lassign $entry inst_name pin_name offset clock
+    if {![info exists mean($clock)]} {
+      set mean($clock) [clock_schedule_mean_arrival $clock]
+    }
+    set arrival [clock_schedule_arrival $inst_name $pin_name]
+    set error [expr {$arrival - $mean($clock) - $offset}]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+    puts $out [format "%-40s %-8s %-10s %8.1f %10.1f %10.1f %8.1f" $inst_name $pin_name $clock $offset \
+      [expr {$mean($clock) + $offset}] $arrival $error]
+  }
+  foreach clock [lsort [array names mean]] {
+    puts $out [format "mean flop arrival %s %.1f ps" $clock $mean($clock)]
+  }
+  close $out
+  puts [format "clock_schedule: worst offset error %.1f ps" $worst]
+  return $worst
+}
+
+# Delay early leaves of a tree
+# The tree builder gives some leaves of a gated branch one buffer fewer than their neighbours. Each leaf
+# buffer whose flops arrive more than the tolerance ahead of the clock's mean flop arrival gets one
+# more buffer in front of it, and the rounds repeat until no leaf is that early. Pins are taken from
+# the timer's own objects, since the tree's names carry escaped brackets.
+proc clock_schedule_delay_early_leaves {clock_name tolerance_ps buffer_master rounds} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [clock_schedule_mean_arrival $clock_name]
+    set early [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock_name] {
+      if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      if {[get_property $pin arrival_max_rise] >= $mean - $tolerance_ps} continue
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set leaf [get_cells -of_objects $driver]
+        if {[string match BUFx* [get_property $leaf ref_name]]} {
+          dict set early [get_full_name $leaf] $leaf
+        }
+      }
+    }
+    if {[dict size $early] == 0} break
+    dict for {leaf_name leaf} $early {
+      set input [get_pins -of_objects $leaf -filter "direction == input"]
+      set name clkdelay_${round}_[incr added]
+      insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects $input] -load_pins $input \
+        -buffer_name $name -net_name ${name}_net
+    }
+    detailed_placement
+    puts "clock_schedule: round $round delayed [dict size $early] leaves of $clock_name"
+  }
+  return $added
+}

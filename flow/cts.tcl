@@ -1,0 +1,80 @@
+# Clock tree
+
+set root [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source $root/flow/level.tcl
+source $root/flow/clock_schedule.tcl
+read_db $build/place.odb
+level_setup
+set ::scan_en_free 1
+read_sdc $root/constraints/$level.func.sdc
+
+# Add a partition's clock pins to the plan
+# Each is hung ahead of the level's flops by the partition's mean insertion of that clock, so that the
+# partition's flops fall in line with the top's.
+set plan $latency_plan
+if {[info exists partition_clock_pins]} {
+  set channel [open $root/$partition_latency_file]
+  set partition_latency [dict create {*}[read $channel]]
+  close $channel
+  foreach {pin clock} $partition_clock_pins {
+    lappend plan $partition_master/$pin [expr {-[dict get $partition_latency $clock]}]
+  }
+}
+puts "cts: schedule $plan"
+
+# Take the scheduled pins off the clock nets
+set detached [clock_schedule_detach $plan]
+
+# Build the trees of the flops
+# Clock wires are estimated on M5, which has about a third of the resistance that the platform gives all
+# layers.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -balance_levels -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency > $build/cts_latency_tree.txt
+puts "cts: trees built"
+
+# Hang the scheduled pins at their offsets
+set hung [clock_schedule_attach $detached $clock_schedule_buffer $clock_schedule_stage_ps $clock_schedule_wire_ps_per_um]
+detailed_placement
+for {set round 0} {$round < 3} {incr round} {
+  if {[clock_schedule_trim $hung $clock_schedule_tolerance_ps $clock_schedule_wire_ps_per_um] == 0} break
+}
+
+# Keep the schedule out of repair
+foreach entry $hung {
+  set_dont_touch [get_nets [lindex $entry 4]_net]
+  set_dont_touch [get_cells [lindex $entry 4]]
+}
+
+# Repair setup, then hold at both corners
+# The port delays now count from the mean clock arrival at the flops.
+level_constraints
+unset_dont_touch [get_nets scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+puts "cts: timing repaired"
+
+write_db $build/cts.odb
+
+# Report the schedule, the trees and timing
+estimate_parasitics -placement
+clock_schedule_report $hung $build/cts_schedule.txt
+report_clock_latency > $build/cts_latency.txt
+set report $build/cts_timing.txt
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 \
+  -format full_clock_expanded -fields {slew cap fanout} > $report
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 100 -format end >> $report
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -format full_clock_expanded >> $report
+report_checks -corner slow -path_delay min -sort_by_slack -group_path_count 20 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+level_figures cts

@@ -1,0 +1,24 @@
+# Detailed route
+
+set root [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source $root/flow/level.tcl
+read_db $build/grt.odb
+level_setup
+set_thread_count $route_threads
+read_guides $build/grt.guide
+
+# Fill the rows ahead of detailed routing, so that the router sees the decaps' shapes
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Route in detail
+lassign [split $route_layers -] bottom_layer top_layer
+set_routing_layers -signal $route_layers -clock $route_layers
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+puts "detail_route: done"
+
+write_db $build/route.odb

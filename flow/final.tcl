@@ -1,0 +1,32 @@
+# Final database, netlist and parasitics
+
+set root [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source $root/flow/level.tcl
+read_db $build/route.odb
+level_setup
+
+# Check the routed layout
+check_placement
+if {![design_is_routed]} {
+  error "final: the design has unrouted nets"
+}
+check_antennas -report_file $build/final_antennas.txt
+
+write_db $build/final.odb
+write_def $build/final.def
+
+# Write the netlist without fill and decaps
+write_verilog -remove_cells {FILLER* DECAP*} $build/final.v
+
+# Extract parasitics and time the routed layout
+level_constraints
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+set report $build/final_timing.txt
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 \
+  -format full_clock_expanded -fields {slew cap fanout} > $report
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+level_figures final

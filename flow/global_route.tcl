@@ -1,0 +1,40 @@
+# Global route
+
+set root [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source $root/flow/level.tcl
+read_db $build/cts.odb
+level_setup
+level_constraints
+
+# Route globally
+set_routing_layers -signal $route_layers -clock $route_layers
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
+puts "global_route: done"
+
+# Repair on global route parasitics
+# Repair moves cells, so the touched nets are routed again incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
+check_placement -verbose
+puts "global_route: repaired"
+
+write_db $build/grt.odb
+write_guides $build/grt.guide
+
+# Report timing on global route parasitics
+estimate_parasitics -global_routing
+set report $build/grt_timing.txt
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 \
+  -format full_clock_expanded -fields {slew cap fanout} > $report
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+level_figures grt

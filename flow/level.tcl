@@ -1,0 +1,38 @@
+# Level setup for the stages from the clock tree on
+
+# Read the platform, the level's settings and, at the top, the partition's timing views
+proc level_setup {} {
+  global root level
+  uplevel #0 [list source $root/flow/platform.tcl]
+  uplevel #0 [list source $root/flow/settings/$level.tcl]
+  uplevel #0 [list source $root/flow/settings/${level}_route.tcl]
+  if {[info exists ::partition_libs]} {
+    foreach {corner path} $::partition_libs {
+      if {[lsearch $::platform_corners $corner] < 0} continue
+      if {![file exists $root/$path]} {
+        error "level: missing timing view $path"
+      }
+      read_liberty -corner $corner $root/$path
+    }
+  }
+}
+
+# Read the functional constraints with the trees built
+# The flow leaves the scan enable free, so that shift paths also get hold repair.
+proc level_constraints {} {
+  global root level
+  set ::scan_en_free 1
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc level_figures {stage} {
+  global build
+  set figures [open $build/$stage.txt w]
+  puts $figures [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $figures [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $figures [format "hold_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  close $figures
+  puts "$stage: [string map {\n {, }} [string trim [read [open $build/$stage.txt]]]]"
+}

@@ -1,0 +1,33 @@
+# llr_top clock tree and routing settings
+
+# Clock schedule
+# The store banks are clocked 100 ps ahead of the top's flops. Each partition's clock pins are hung
+# ahead by the partition's own mean insertion, which its abstract writes for each corner, so that the
+# partition's flops fall in line with the top's.
+set latency_plan {
+  fakeram7_256x256/clk -100
+}
+set partition_clock_pins {core_clk core_clk pcs_clk pcs_clk}
+set partition_latency_file build/llr_port/llr_port_clock_slow.txt
+
+# Clock tree
+# As in the partition: low-Vt buffers, clock wires estimated on M5, leaf clusters of 20 flops, and a
+# BUFx4 of its own for each scheduled pin.
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set clock_schedule_buffer BUFx4_ASAP7_75t_L
+set clock_schedule_stage_ps 20
+set clock_schedule_wire_ps_per_um 0.3
+set clock_schedule_tolerance_ps 8
+set cts_setup_margin 0
+set cts_hold_margin 10
+
+# Routing
+# Signals and clocks route on M2 to M7. M8 and M9 carry the supplies alone.
+set route_layers M2-M7
+set route_adjustment 0.25
+set route_hold_margin 5
+set route_threads 8
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
