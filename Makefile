@@ -6,8 +6,10 @@ SHELL := bash
 
 include flow/port.mk
 include flow/top.mk
+include flow/gds.mk
 include model/model.mk
 include tests/checks.mk
+include tests/scan.mk
 
 TOP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

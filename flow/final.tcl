@@ -15,7 +15,6 @@ if {![design_is_routed]} {
 check_antennas -report_file $build/final_antennas.txt
 
 write_db $build/final.odb
-write_def $build/final.def
 
 # Write the netlist without fill and decaps
 write_verilog -remove_cells {FILLER* DECAP*} $build/final.v
