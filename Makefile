@@ -10,6 +10,7 @@ include flow/gds.mk
 include model/model.mk
 include tests/checks.mk
 include tests/scan.mk
+include tests/timing.mk
 
 TOP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -73,7 +74,7 @@ ci:
 	$(MAKE) -j 5 --output-sync=target check-floorplan-ci check-floorplan-bad ci-early-port ci-early-top xcheck test-model
 
 ci-bench-top:
-	signoff run signoff/llr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/llr_top.ci -j 6
+	signoff run signoff/llr_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/llr_top.ci -j 6
 
 ci-early-port:
 	signoff run signoff/llr_port.toml --early $(PORT_BUILD)/gpl.odb --out $(SIGNOFF_OUT)/llr_port.early -j 2

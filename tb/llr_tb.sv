@@ -65,6 +65,7 @@ module llr_tb;
   logic          cfg_valid [4];
   logic [63:0]   cfg_data [4];
   logic [1:0]    cfg_extra [4];
+  logic          cfg_twice [4];
   logic          inject_request [4];
   logic [63:0]   inject_word [4];
   logic          use_peer;
@@ -282,6 +283,7 @@ module llr_tb;
       .cfg_valid       (cfg_valid[n]),
       .cfg_data        (cfg_data[n]),
       .cfg_extra_beats (cfg_extra[n]),
+      .cfg_twice       (cfg_twice[n]),
       .cfg_taken       (cfg_taken[n]),
       .tvalid          (sw_tx_tvalid[n]),
       .tready          (sw_tx_tready[n]),
@@ -510,12 +512,14 @@ module llr_tb;
   int   since_replay [4];
   logic command_open [4];
   int   since_response [4];
+  int   responses [4];
   initial begin
     for (int n = 0; n < 4; n++) begin
       since_replay_or_hold[n] = 100;
       since_replay[n] = 1000;
       command_open[n] = 1'b0;
       since_response[n] = 100;
+      responses[n] = 0;
     end
   end
   always @(posedge core_clk) begin
@@ -538,15 +542,25 @@ module llr_tb;
         end
       end
 
-      // a command is outstanding from its first beat until its response leaves on sw_rx
+      // a command is outstanding from its first beat until its response leaves on sw_rx, and the next
+      // configuration frame waits at its first beat until then
       if (!core_rst_n) begin
         command_open[n] = 1'b0;
       end else begin
-        if (sw_tx_tvalid[n] && sw_tx_tready[n] && !source_in_frame[n] && sw_tx_tuser[n][0]) command_open[n] = 1'b1;
-        if (sw_rx_tvalid[n] && sw_rx_tready[n] && sw_rx_tuser[n] == 2'b10) begin
+        logic response_out;
+        logic command_in;
+        response_out = sw_rx_tvalid[n] && sw_rx_tready[n] && sw_rx_tuser[n] == 2'b10;
+        command_in = sw_tx_tvalid[n] && sw_tx_tready[n] && !source_in_frame[n] && sw_tx_tuser[n][0];
+        if (command_in && command_open[n] && !response_out) begin
+          fail($sformatf("port %0d: configuration frame taken while a command is outstanding", n));
+        end
+        if (response_out) begin
+          if (!command_open[n]) fail($sformatf("port %0d: configuration response with no command outstanding", n));
           command_open[n] = 1'b0;
           since_response[n] = 0;
+          responses[n]++;
         end
+        if (command_in) command_open[n] = 1'b1;
       end
     end
   end
@@ -625,6 +639,27 @@ module llr_tb;
     repeat (WATCHDOG_CYCLES) @(posedge core_clk);
     fail($sformatf("watchdog: no verdict after %0d cycles", WATCHDOG_CYCLES));
     failures = bench_errors;
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Stop a failing run a while after its first error. The rest of the run would add little to the log,
+  // and a design that has gone wrong would otherwise often run into the watchdog.
+  localparam int STOP_AFTER_ERROR_CYCLES = 2000;
+  int error_total;
+  initial error_total = 0;
+  always @(posedge core_clk) begin
+    int total;
+    total = bench_errors + int'(scoreboard_errors) + int'(peer_errors);
+    for (int n = 0; n < 4; n++) total += int'(sink_errors[n]) + int'(channel_stat[n].errors);
+    error_total <= total;
+  end
+
+  initial begin
+    wait (error_total != 0);
+    repeat (STOP_AFTER_ERROR_CYCLES) @(posedge core_clk);
+    progress($sformatf("stopped %0d cycles after the first error", STOP_AFTER_ERROR_CYCLES));
+    failures = error_total;
     $display("BENCH FAIL");
     $finish;
   end
@@ -1385,6 +1420,8 @@ module llr_tb;
     end
     expect_reg(1, TOP_TARGET, REG_CFG_ERRORS, 32'(failures), "CFG_ERRORS");
     expect_reg(1, TOP_TARGET, REG_SCRATCH, 32'hDEAD_BEEF, "SCRATCH after failed commands");
+    reg_write(3, TOP_TARGET, REG_CFG_ERRORS, 32'h0000_5A5A);
+    expect_reg(2, TOP_TARGET, REG_CFG_ERRORS, 32'd0, "CFG_ERRORS after a write");
 
     progress("longer configuration frames and four commands at once");
     config_access(0, OP_READ, TOP_TARGET, REG_SCRATCH, '0, 2, one_status, one_value);
@@ -1398,6 +1435,29 @@ module llr_tb;
     join
     for (int n = 0; n < 4; n++) begin
       if (status[n] != STATUS_OK || value[n] != 32'd32) fail($sformatf("port %0d: simultaneous read gave %0d %h", n, status[n], value[n]));
+    end
+
+    // The second frame is offered in the cycle after the first, and the monitor of sw_tx fails it if it
+    // is taken before the first response has left.
+    progress("two configuration frames back to back on every port");
+    for (int n = 0; n < 4; n++) begin
+      int earlier;
+      int waited;
+      earlier = responses[n];
+      @(negedge core_clk);
+      cfg_twice[n] = 1'b1;
+      config_access(n, OP_READ, 8'(n), REG_DOWN_LIMIT, '0, 0, one_status, one_value);
+      @(negedge core_clk);
+      cfg_twice[n] = 1'b0;
+      waited = 0;
+      while (responses[n] != earlier + 2 && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (responses[n] != earlier + 2) fail($sformatf("port %0d: %0d responses to two configuration frames", n, responses[n] - earlier));
+      if (rsp_data[n] != {STATUS_OK, OP_READ | 8'h80, 8'(n), cfg_data[n][47:40], REG_DOWN_LIMIT, 32'd8}) begin
+        fail($sformatf("port %0d: response %h to the second of two frames", n, rsp_data[n]));
+      end
     end
 
     progress("data frames on the port without a partner are taken and dropped, INIT repeats");
@@ -1458,6 +1518,48 @@ module llr_tb;
     wait_up(4'b0010, 10000);
     traffic(1, 1'b1, SIZE_MIXED, 0, 20);
     traffic(0, 1'b1, SIZE_MIXED, 0, 0);
+
+    // A frame that the MAC holds keeps the sequencer inside it, so the flush of the cleared enable must
+    // wait for the frame's end, after enable is set again, and the numbering must still restart at 0. A
+    // replay buffered behind the held frame must be discarded with the outstanding frames.
+    progress("port 1 disabled and enabled again by port 0 while the MAC holds a frame of port 1 and a replay waits");
+    while (serial_next[1] < source_ctrl[1].frame_limit) @(posedge core_clk);
+    wait_line_idle(1, 200);
+    first_serial = lowest_missing(1);
+    hold_acks(1, 1'b1);
+    traffic(1, 1'b1, SIZE_SMALL, 0, 1);
+    wait_line_idle(1, 20);
+    begin
+      logic [11:0] short_frame;
+      logic [63:0] arrival;
+      short_frame = channel_stat[1].next_seq - 12'd1;
+      traffic(1, 1'b1, SIZE_MAXIMUM, 0, 1);
+      while (!(mac_tx_tvalid[1] && tx_open[1])) @(posedge core_clk);
+      cycles(20);
+      @(negedge core_clk);
+      channel_ctrl[1].tready_pct = 8'd0;
+      inject(1, make_nack(short_frame - 12'd1, 1, '0), arrival);
+      cycles(40);
+    end
+    reg_write(0, 8'd1, REG_CTRL, 32'd0);
+    reg_read(0, 8'd1, REG_STATUS, one_value);
+    if (one_value[2:0] != LINK_DISABLED) fail($sformatf("port 1: link state %0d after enable cleared inside a frame", one_value[2:0]));
+    reg_write(0, 8'd1, REG_CTRL, 32'd1);
+    if (!mac_tx_tvalid[1] || !tx_open[1]) fail("port 1: the held frame ended before enable was set again");
+    replays_seen[1].delete();
+    @(negedge core_clk);
+    channel_ctrl[1].tready_pct = 8'd100;
+    wait_line_idle(1, 50);
+    if (replays_seen[1].size() != 0) fail("port 1: a replay left after enable was cleared");
+    hold_acks(1, 1'b0);
+    scoreboard.excuse(1, first_serial, offered(1) - 1);
+    @(negedge core_clk);
+    seq_restart[1] = 1'b1;
+    @(negedge core_clk);
+    seq_restart[1] = 1'b0;
+    epoch[1] = epoch[1] + 8'd1;
+    wait_up(4'b0010, 10000);
+    traffic(1, 1'b1, SIZE_MIXED, 0, 20);
 
     progress("port 2 loses every frame until the link goes down");
     reg_write(2, 8'd2, REG_DOWN_LIMIT, 32'd2);
@@ -1728,12 +1830,13 @@ module llr_tb;
     channel_ctrl[1].drops[3] = drop(base[1] + 12'd355, 1, 1);
     channel_ctrl[2].drops[0] = drop(base[2] + 12'd10, 200, 1);
     channel_ctrl[3].drops[0] = drop(base[3] + 12'd1, 1, 2);
-    channel_ctrl[3].drops[1] = drop(base[3] + 12'd140, 31, 2);
+    channel_ctrl[3].drops[1] = drop(base[3] + 12'd140, 56, 2);
     for (int n = 0; n < 4; n++) channel_ctrl[n].generation = channel_ctrl[n].generation + 4'd1;
 
     // Port 2's burst holds every gap timer, so a missing number there can wait longer for its next NACK.
     for (int n = 0; n < 4; n++) channel_ctrl[n].renack_check = n != 2;
-    progress("ports 0 and 3 lose s+1 and s+140 to s+170 (port 3 twice), port 1 five single frames, port 2 a burst of 200");
+    progress("port 0 loses s+1 and s+140 to s+170, port 1 five single frames, port 2 a burst of 200");
+    progress("port 3 loses s+1 and s+140 to s+195 twice, so that 15 gap timers run at once and expire");
     progress("port 1 sends ACK words every 255 cycles, so that a filled gap must be acknowledged at once");
     cycles(2000);
     progress("burst of 200 lost, waiting for recovery");
@@ -1882,6 +1985,43 @@ module llr_tb;
         if (channel_stat[n].probes_checked == probes_before[n]) fail($sformatf("port %0d: no gap checked with the crossing full", n));
       end
       for (int n = 0; n < 4; n++) set_timing(n, 16'd600, 16'd1500, 8'd32);
+    end
+
+    // Single losses with one short frame between them put first NACK words next to each other and next
+    // to their repeats, which at this interval leave one cycle after each tick. The random lengths of the
+    // frames between move the words against each other. GAP_TIMEOUT is far above the bound, so a first
+    // word that is lost shows as a late NACK.
+    progress("ACK_INTERVAL 0 with short frames, four nearby losses a round, every lost frame NACKed in time");
+    begin
+      int gaps_before [4];
+      for (int n = 0; n < 4; n++) begin
+        set_timing(n, 16'd3000, 16'd6000, 8'd0);
+        gaps_before[n] = channel_stat[n].gaps_checked;
+        @(negedge core_clk);
+        channel_ctrl[n].gap_probe = 1'b1;
+      end
+      all_traffic(1'b1, SIZE_SMALL, 0, 0);
+      for (int round = 0; round < 10; round++) begin
+        cycles(300);
+        for (int n = 0; n < 4; n++) begin
+          logic [11:0] first;
+          @(negedge core_clk);
+          first = channel_stat[n].next_seq + 12'd4;
+          for (int k = 0; k < 4; k++) channel_ctrl[n].drops[k] = drop(first + 12'(2 * k), 1, 1);
+          channel_ctrl[n].generation = channel_ctrl[n].generation + 4'd1;
+        end
+      end
+      drain(20000);
+      for (int n = 0; n < 4; n++) begin
+        progress($sformatf("port %0d: %0d lost frames NACKed in time, latest %0d cycles after the frame that passed it", n,
+                           channel_stat[n].gaps_checked - gaps_before[n], channel_stat[n].gap_worst));
+        if (channel_stat[n].gaps_checked - gaps_before[n] < 32) begin
+          fail($sformatf("port %0d: only %0d lost frames checked against the NACK bound", n, channel_stat[n].gaps_checked - gaps_before[n]));
+        end
+        @(negedge core_clk);
+        channel_ctrl[n].gap_probe = 1'b0;
+        set_timing(n, 16'd600, 16'd1500, 8'd32);
+      end
     end
     quiet_channels();
     for (int n = 0; n < 4; n++) check_counters(n, 1'b0);
@@ -2245,6 +2385,49 @@ module llr_tb;
     reg_write(n, 8'(n), REG_CTRL, 32'd1);
   endtask
 
+  function automatic int named_cycle(input int n, input logic [11:0] seq);
+    case (n)
+      0: return lane[0].channel.last_named(seq);
+      1: return lane[1].channel.last_named(seq);
+      2: return lane[2].channel.last_named(seq);
+      default: return lane[3].channel.last_named(seq);
+    endcase
+  endfunction
+
+  // Two gaps three bitmap words apart wait past the 511 offset while the frame after c is missing. Once
+  // it arrives, one pass finds both, three cycles apart, and at ACK_INTERVAL 1 the second first NACK
+  // word meets the repeat of the first. Both must leave within a pass or two.
+  localparam int REACH_NACK_CYCLES = 300;
+  task automatic far_gaps(input int n);
+    logic [11:0] base;
+    logic [11:0] near_gap;
+    logic [11:0] far_gap;
+    logic [31:0] serials;
+    int          start;
+    base = channel_stat[n].next_seq;
+    near_gap = base + 12'd520;
+    far_gap = base + 12'd616;
+    serials = 32'h0008_0000 + 32'h1_0000 * 32'(n);
+    send_burst(n, 1'b1, 519, {84'd0, base + 12'd1}, serials);
+    send_burst(n, 1'b1, 95, {84'd0, near_gap + 12'd1}, serials + 32'd600);
+    send_burst(n, 1'b1, 24, {84'd0, far_gap + 12'd1}, serials + 32'd700);
+    cycles(200);
+    start = core_cycle;
+    send_burst(n, 1'b0, 1, {84'd0, base}, serials + 32'h1000);
+    while ((named_cycle(n, near_gap) < start || named_cycle(n, far_gap) < start) &&
+           int'(core_cycle) - start < REACH_NACK_CYCLES) begin
+      @(posedge core_clk);
+    end
+    progress($sformatf("port %0d: gaps %0d and %0d first NACKed %0d and %0d cycles after the frame that let c reach them",
+                       n, near_gap, far_gap, named_cycle(n, near_gap) - start, named_cycle(n, far_gap) - start));
+    if (named_cycle(n, near_gap) < start || named_cycle(n, far_gap) < start) begin
+      fail($sformatf("port %0d: gaps %0d and %0d not both NACKed within %0d cycles of c coming within reach",
+                     n, near_gap, far_gap, REACH_NACK_CYCLES));
+    end
+    send_burst(n, 1'b0, 2, {72'd0, far_gap, near_gap}, serials + 32'h1000);
+    cycles(100);
+  endtask
+
   // The scan pipeline counterexamples, one a port at the same time, with frame numbers counted from
   // the port's next number.
   task automatic model_pipeline_cases();
@@ -2292,6 +2475,29 @@ module llr_tb;
     // numbering from 0 again on every port
     for (int n = 0; n < 4; n++) restart_port(n);
     wait_up(4'hF, 10000);
+
+    progress("gaps past the 511 offset, NACKed once c comes within reach, ACK_INTERVAL 1");
+    begin
+      logic [15:0] gap [4];
+      logic [15:0] replay [4];
+      logic [7:0]  ack [4];
+      for (int n = 0; n < 4; n++) begin
+        gap[n] = gap_setting[n];
+        replay[n] = replay_setting[n];
+        ack[n] = ack_setting[n];
+        set_timing(n, 16'd3000, replay[n], 8'd1);
+      end
+      fork
+        far_gaps(0);
+        far_gaps(1);
+        far_gaps(2);
+        far_gaps(3);
+      join
+      for (int n = 0; n < 4; n++) set_timing(n, gap[n], replay[n], ack[n]);
+    end
+    for (int n = 0; n < 4; n++) restart_port(n);
+    wait_up(4'hF, 10000);
+
     rebase_all();
     timeouts_known = 1'b1;
     all_traffic(1'b1, SIZE_SMALL, 0, 20);
@@ -2520,6 +2726,7 @@ module llr_tb;
       cfg_valid[n] = 1'b0;
       cfg_data[n] = '0;
       cfg_extra[n] = '0;
+      cfg_twice[n] = 1'b0;
       inject_request[n] = 1'b0;
       inject_word[n] = '0;
       tag_counter[n] = 8'(16 * n);

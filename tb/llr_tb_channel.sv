@@ -163,6 +163,18 @@ module llr_tb_channel
   // and the coalescer take at most RENACK_PASS_CYCLES more.
   localparam int GAP_TIMERS_MAX = 32;
   localparam int RENACK_PASS_CYCLES = 100;
+  // Every lost new frame, with several gaps open: its first NACK must reach the pin within
+  // GAP_PROBE_CYCLES of the good frame that passes it. The scanner takes one range of a word a pass, a
+  // pass takes at most 64 cycles, and lookups of replays arriving in between take some of its reads.
+  localparam int GAP_PROBE_CYCLES = 400;
+  int          gap_deadline [logic [11:0]];
+  int          gaps_checked;
+  int          gap_worst;
+  int          gap_start [logic [11:0]];
+
+  // cycle of the latest NACK word that named each number, for the bench's own checks
+  int          named_at [4096];
+
   logic        renack_armed [4096];
   int          renack_base [4096];
   int          renack_seq [$];
@@ -269,9 +281,12 @@ module llr_tb_channel
     probes_checked = 0;
     probe_worst = 0;
     renacks_checked = 0;
+    gaps_checked = 0;
+    gap_worst = 0;
     odd_replays = 0;
     even_replays = 0;
     for (int i = 0; i < 4096; i++) renack_armed[i] = 1'b0;
+    for (int i = 0; i < 4096; i++) named_at[i] = -1;
   end
 
   task automatic fail(input string text);
@@ -333,6 +348,7 @@ module llr_tb_channel
     core_random = next_random(core_random);
     fwd_dup = !fwd_drop && below(core_random, ctrl.frame_dup_pct);
     if (fwd_drop) frames_dropped++;
+    if (ctrl.gap_probe && fwd_drop && !tx_replay && !gap_deadline.exists(seq)) gap_deadline[seq] = -1;
     if (fwd_corrupt) frames_corrupted++;
     if (fwd_dup) frames_duplicated++;
     copy.delete();
@@ -408,6 +424,8 @@ module llr_tb_channel
   // drop the gap checks after a restart of the numbering
   task automatic forget_gaps();
     probe_state = PROBE_IDLE;
+    gap_deadline.delete();
+    gap_start.delete();
     for (int i = 0; i < 4096; i++) renack_armed[i] = 1'b0;
     renack_seq.delete();
     renack_time.delete();
@@ -458,6 +476,16 @@ module llr_tb_channel
         fail($sformatf("first NACK of the gap %0d to %0d not at the pin within %0d cycles of the frame that passed it",
                        probe_first, probe_last, probe_limit()));
         probe_state = PROBE_IDLE;
+      end
+      if (!ctrl.gap_probe) begin
+        gap_deadline.delete();
+        gap_start.delete();
+      end
+      foreach (gap_deadline[seq]) begin
+        if (gap_deadline[seq] >= 0 && int'(core_cycle) > gap_deadline[seq]) begin
+          fail($sformatf("lost frame %0d not NACKed within %0d cycles of the frame that passed it", seq, GAP_PROBE_CYCLES));
+          gap_deadline[seq] = -2;
+        end
       end
       while (renack_time.size() != 0 &&
              int'(core_cycle) > renack_time[0] + int'(ctrl.gap_timeout) + GAP_TIMERS_MAX + 1 + RENACK_PASS_CYCLES + CROSSING_OUT_CYCLES) begin
@@ -608,6 +636,14 @@ module llr_tb_channel
           end
           good_copy[entry.user[11:0]] = 1'b1;
           renack_armed[entry.user[11:0]] = 1'b0;
+          gap_deadline.delete(entry.user[11:0]);
+          foreach (gap_deadline[seq]) begin
+            if (gap_deadline[seq] == -1 && seq_distance(seq, entry.user[11:0]) >= 1 &&
+                seq_distance(seq, entry.user[11:0]) < 2048) begin
+              gap_deadline[seq] = int'(core_cycle) + GAP_PROBE_CYCLES;
+              gap_start[seq] = int'(core_cycle);
+            end
+          end
           if (probe_state == PROBE_OPEN && seq_distance(probe_last, entry.user[11:0]) >= 1 &&
               seq_distance(probe_last, entry.user[11:0]) < 2048) begin
             probe_state = PROBE_ARMED;
@@ -626,6 +662,10 @@ module llr_tb_channel
     ready_random = next_random(ready_random);
     mac_tx_tready <= ctrl.tready_pct >= 8'd100 || below(ready_random, ctrl.tready_pct);
   end
+
+  function automatic int last_named(input logic [11:0] seq);
+    return named_at[seq];
+  endfunction
 
   // open the repeat window of a first word at cycle now with its backlog
   function automatic naming_t with_first(input naming_t entry, input int now, input int backlog, input int interval);
@@ -806,6 +846,15 @@ module llr_tb_channel
             logic [11:0] seq;
             seq = first + 12'(k);
             note_naming(seq);
+            named_at[seq] = int'(core_cycle);
+            if (gap_deadline.exists(seq) && gap_deadline[seq] >= 0) begin
+              gaps_checked++;
+              if (int'(core_cycle) - gap_start[seq] > gap_worst) gap_worst = int'(core_cycle) - gap_start[seq];
+            end
+            if (gap_deadline.exists(seq) && gap_deadline[seq] != -2) begin
+              gap_deadline.delete(seq);
+              gap_start.delete(seq);
+            end
             if (probe_state != PROBE_IDLE && seq_distance(probe_first, seq) <= seq_distance(probe_first, probe_last)) begin
               if (probe_state == PROBE_ARMED) begin
                 probes_checked++;
@@ -955,6 +1004,8 @@ module llr_tb_channel
     probes_checked: 32'(probes_checked),
     probe_worst: 32'(probe_worst),
     renacks_checked: 32'(renacks_checked),
+    gaps_checked: 32'(gaps_checked),
+    gap_worst: 32'(gap_worst),
     odd_replays: 32'(odd_replays),
     even_replays: 32'(even_replays)
   };

@@ -100,6 +100,7 @@ package llr_tb_pkg;
     logic [7:0]        ack_interval;
     logic              nack_probe;
     logic              renack_check;
+    logic              gap_probe;
   } channel_ctrl_t;
 
   typedef struct packed {
@@ -133,6 +134,8 @@ package llr_tb_pkg;
     logic [31:0] probes_checked;
     logic [31:0] probe_worst;
     logic [31:0] renacks_checked;
+    logic [31:0] gaps_checked;
+    logic [31:0] gap_worst;
     logic [31:0] odd_replays;
     logic [31:0] even_replays;
   } channel_stat_t;

@@ -14,6 +14,7 @@ module llr_tb_source
   input  logic         cfg_valid,
   input  logic [63:0]  cfg_data,
   input  logic [1:0]   cfg_extra_beats,
+  input  logic         cfg_twice,
   output logic         cfg_taken,
   output logic         tvalid,
   input  logic         tready,
@@ -37,6 +38,8 @@ module llr_tb_source
   int          beats;
   logic [63:0] cfg_word;
   logic        cfg_done;
+  logic        cfg_again;
+  logic        cfg_repeat;
   int          idle;
 
   initial begin
@@ -46,6 +49,8 @@ module llr_tb_source
     serial = 0;
     next_serial = 0;
     cfg_done = 1'b0;
+    cfg_again = 1'b0;
+    cfg_repeat = 1'b0;
     idle = 0;
     beat = 0;
     beats = 1;
@@ -77,7 +82,15 @@ module llr_tb_source
   // choose the next frame
   task automatic start_frame();
     beat = 0;
-    if (cfg_valid && !cfg_done) begin
+    if (cfg_again) begin
+      // the same command once more, right behind the first
+      cfg_again = 1'b0;
+      cfg_repeat = 1'b1;
+      sending = 1'b1;
+      sending_cfg = 1'b1;
+      beats = 1 + int'(cfg_extra_beats);
+    end else if (cfg_valid && !cfg_done) begin
+      cfg_repeat = 1'b0;
       sending = 1'b1;
       sending_cfg = 1'b1;
       cfg_word = cfg_data;
@@ -104,10 +117,14 @@ module llr_tb_source
     // start the frame again while the core is in reset
     if (restart) begin
       if (sending && sending_cfg && beat != 0) sending = 1'b0;
+      cfg_again = 1'b0;
       beat = 0;
     end else if (tvalid && tready) begin
       beats_accepted <= beats_accepted + 1;
-      if (beat == 0 && sending_cfg) cfg_done = 1'b1;
+      if (beat == 0 && sending_cfg && !cfg_repeat) begin
+        cfg_done = 1'b1;
+        cfg_again = cfg_twice;
+      end
       if (beat == beats - 1) begin
         if (!sending_cfg) begin
           next_serial = serial + 1;
