@@ -87,3 +87,20 @@ hold-buffers-bad: checks-bad-db
 	@echo "hold-buffers-bad: every bad input failed the check"
 
 checks-bad: xcheck-bad slvt-bad hold-buffers-bad
+
+# Supply grid and macro legality
+# CI judges the partition's grid and macros before placement; GRID_DB names a later database.
+GRID_DB ?= build/llr_port/pdn.odb
+GRID_BAD := $(CHECKS_BUILD)/grid_bad.odb
+.PHONY: grid grid-bad
+grid:
+	CHECK_DB=$(GRID_DB) $(CHECK_OPENROAD) flow/checks/grid.tcl
+grid-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(GRID_DB) BREAK_OUT=$(GRID_BAD) $(CHECK_OPENROAD) tests/cases/grid_break.tcl
+	@if CHECK_DB=$(GRID_BAD) $(CHECK_OPENROAD) flow/checks/grid.tcl > $(CHECKS_BUILD)/grid_bad.log 2>&1; then \
+	  echo "grid-bad: the check passed a broken grid"; exit 1; fi
+	@for fault in "is not connected" "overlap"; do \
+	  grep -q "^FAIL grid: .*$$fault" $(CHECKS_BUILD)/grid_bad.log || { echo "grid-bad: no failure for '$$fault'"; exit 1; }; \
+	done
+	@echo "grid-bad: the check failed on the broken grid, as it must"
