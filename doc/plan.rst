@@ -603,23 +603,29 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
        drops and corrupts control words. Prints both figures and gives the activity for power.
    * - ``+test=config``
      - Every register of every port and of the top, every status code, round robin between ports,
-       configuration on a port whose partner is silent and at power-up
+       configuration on a port whose partner is silent and at power-up, two configuration frames back
+       to back on every port, a port disabled and enabled again while a replay waits (numbering
+       restarts at 0 and no replay leaves), and a write that clears ``CFG_ERRORS``
    * - ``+test=reset_core``
      - Core reset in mid-traffic, closing beats, an access in the first cycle after the reset
    * - ``+test=reset_pcs``
      - Each PCS reset alone in mid-traffic with the crossing pointers away from zero, an access in the
        first cycle after it
    * - ``+test=dr_loss``
-     - The five-loss case (one frame and a later run of 31 lost) and a burst of 200 lost frames
+     - The five-loss case (one frame and a later run of 56 lost, twice, so that 15 gap timers run at
+       once) and a burst of 200 lost frames
    * - ``+test=dr_ctl``
-     - Every control word type, corrupted words from the vector file, the two-bit error 31 bits apart
+     - Every control word type, corrupted words from the vector file, the two-bit error 31 bits apart,
+       and ten rounds of four nearby losses at ``ack_interval`` 0, each lost frame NACKed within 400
+       cycles of the frame that passes it
    * - ``+test=dr_init``
      - One-sided core reset against a far-end model, with INIT and INIT_ACK each dropped once
    * - ``+test=dr_ring``
      - Ring full with the oldest frame lost twice, MAC backpressure inside long frames
    * - ``+test=dr_dup``
      - Back-to-back copies of one frame, duplicates of a frame still arriving, scan rate with
-       minimum-size frames
+       minimum-size frames, and two gaps held beyond the 511-frame offset reach, both NACKed within
+       300 cycles once they come within reach
    * - ``+test=dr_replay``
      - Long replays at one beat a cycle, the replay start rule with a bank-conflict slip
    * - ``+test=dr_cut``
