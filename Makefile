@@ -17,7 +17,8 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help lint bench bench-top bench-port mutants test-model early early-port early-top \
-  synth place check-floorplan ci ci-bench-top ci-early-port ci-early-top
+  synth place check-floorplan ci ci-bench-top ci-early-port ci-early-top signoff signoff-port signoff-top \
+  views views-port views-top
 
 help:
 	@echo "make lint            Verilator lint of both levels"
@@ -28,6 +29,8 @@ help:
 	@echo "make synth           synthesis of both levels"
 	@echo "make place           both levels through placement"
 	@echo "make early           signoff --early on the placed partition and the synthesized top"
+	@echo "make signoff         every level from the RTL to GDS, then signoff and the own checks (hours)"
+	@echo "make views           hand-off views of both levels in build/views"
 	@echo "make ci              what continuous integration runs"
 
 # Lint the whole RTL
@@ -81,3 +84,34 @@ ci-early-port:
 	signoff run signoff/llr_port.toml --early $(PORT_BUILD)/gpl.odb --out $(SIGNOFF_OUT)/llr_port.early -j 2
 ci-early-top:
 	signoff run signoff/llr_top.toml --early $(TOP_BUILD)/synth.v --out $(SIGNOFF_OUT)/llr_top.early -j 2
+
+# Sign off every level from the RTL to GDS
+# Each level's whole signoff run comes first, then the own checks on its final netlist and database: scan
+# shift, hold-buffer area, SLVT share, and flat timing and the clock tree in sta on signoff's netlist and
+# parasitics. The top's run needs the partition's, which its levels check reads.
+SIGNOFF_JOBS ?= 8
+signoff: signoff-port signoff-top
+signoff-port: final-port gds-port abstract-port
+	signoff run signoff/llr_port.toml --out $(SIGNOFF_OUT)/llr_port -j $(SIGNOFF_JOBS)
+	$(MAKE) scan-port hold-buffers-port slvt-port
+	$(MAKE) flat-timing clock-tree FLAT_LEVEL=port
+signoff-top: final-top gds-top abstract-top
+	signoff run signoff/llr_top.toml --out $(SIGNOFF_OUT)/llr_top -j $(SIGNOFF_JOBS)
+	$(MAKE) scan-top hold-buffers-top slvt-top xcheck-netlist
+	$(MAKE) flat-timing clock-tree FLAT_LEVEL=top
+
+# Collect the hand-off views of each level
+# GDS, LEF, Liberty at each corner (written without the SDC's drivers), netlist, SPEF and the SDC of each
+# mode.
+VIEWS := build/views
+views: views-port views-top
+views-port: gds-port abstract-port
+	@mkdir -p $(VIEWS)/llr_port
+	cp $(PORT_BUILD)/final.gds $(PORT_BUILD)/llr_port.lef $(PORT_BUILD)/llr_port_slow.lib $(PORT_BUILD)/llr_port_typical.lib \
+	  $(PORT_BUILD)/llr_port_fast.lib $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef \
+	  constraints/llr_port.func.sdc constraints/llr_port.shift.sdc $(VIEWS)/llr_port/
+views-top: gds-top abstract-top
+	@mkdir -p $(VIEWS)/llr_top
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/llr_top.lef $(TOP_BUILD)/llr_top_slow.lib $(TOP_BUILD)/llr_top_typical.lib \
+	  $(TOP_BUILD)/llr_top_fast.lib $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+	  constraints/llr_top.func.sdc constraints/llr_top.shift.sdc $(VIEWS)/llr_top/

@@ -27,8 +27,58 @@ proc clock_schedule_detach {plan} {
   return $detached
 }
 
+# Drive a clock from its pin to the middle of its flops
+# The port's driver can't carry a clock across the die, so a trunk of buffers runs from the pin toward
+# the flops' center of gravity, first along x and then along y, one buffer every spacing microns. The
+# tree is then built below the trunk's last net, which is returned.
+proc clock_schedule_trunk {port_name master_name spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[$block findNet $port_name] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+    incr count
+  }
+  set x1 [expr {$sum_x / $count}]
+  set y1 [expr {$sum_y / $count}]
+
+  # Lay the stops along the two legs, the first at the pin
+  set stops [list [list $x0 $y0]]
+  set legs [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]]
+  foreach leg $legs {
+    lassign $leg xa ya xb yb
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    set steps [expr {int($length / $spacing)}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set fraction [expr {$step * $spacing / $length}]
+      lappend stops [list [expr {$xa + ($xb - $xa) * $fraction}] [expr {$ya + ($yb - $ya) * $fraction}]]
+    }
+  }
+
+  # Put a buffer at each stop in front of all loads of the trunk's end
+  set net [get_nets $port_name]
+  set index 0
+  foreach stop $stops {
+    set name clktrunk_${port_name}_[incr index]
+    insert_buffer -buffer_cell $master_name -net $net -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+      -location $stop -buffer_name $name -net_name ${name}_net
+    set driver [get_pins -of_objects $net -filter "direction == input"]
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == output"]]
+  }
+  puts [format "clock_schedule: %s trunk of %d buffers to (%.1f, %.1f)" $port_name [llength $stops] $x1 $y1]
+  return [get_full_name $net]
+}
+
 # Find the buffered nets of a clock tree
-# The walk goes through buffers only, so gated branches are never a tap.
+# The walk goes through buffers only, so gated branches are never a tap, and stops at the scheduled
+# pins' own buffers, so that no scheduled pin hangs on another.
 proc clock_schedule_tree_nets {port_name} {
   set block [ord::get_db_block]
   set root [[$block findBTerm $port_name] getNet]
@@ -41,6 +91,7 @@ proc clock_schedule_tree_nets {port_name} {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
       if {![string match BUFx* [$master getName]]} continue
+      if {[string match clksched_* [[$iterm getInst] getName]]} continue
       foreach out [[$iterm getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend nets [$out getNet]
@@ -69,9 +120,10 @@ proc clock_schedule_mean_arrival {clock_name} {
   return [expr {$sum / $count}]
 }
 
-# Find a pin by its instance's database name, whose brackets are literal
+# Find a pin by its instance's database name
+# An escaped name keeps a backslash before each bracket, which the pattern takes as a literal bracket.
 proc clock_schedule_pin {inst_name pin_name} {
-  return [get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin_name]
+  return [get_pins $inst_name/$pin_name]
 }
 
 proc clock_schedule_arrival {inst_name pin_name} {
@@ -95,6 +147,35 @@ proc clock_schedule_net_center {net} {
     return {0 0}
   }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Delay the flops' tree behind a scheduled pin that needs more lead than the tree gives
+# A partition's clock pin must lead the top's flops by the partition's own insertion. Where the flops'
+# tree is shorter than that plus one stage, buffers go in front of the tree's root, one a round, and the
+# clock port itself stays a tap for the leading pins. Returns the number of buffers added.
+proc clock_schedule_delay_roots {detached buffer_master stage_ps} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach pin $detached {
+    lassign $pin inst_name pin_name offset clock
+    if {![info exists lead($clock)] || -$offset > $lead($clock)} {
+      set lead($clock) [expr {-$offset}]
+    }
+  }
+  foreach clock [lsort [array names lead]] {
+    for {set round 0} {$round < 20} {incr round} {
+      estimate_parasitics -placement
+      set mean [clock_schedule_mean_arrival $clock]
+      if {$mean >= $lead($clock) + $stage_ps} break
+      set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+      set name clkroot_${clock}_$round
+      insert_buffer -buffer_cell $buffer_master -net [get_nets $clock] -load_pins $loads \
+        -buffer_name $name -net_name ${name}_net
+      incr added
+    }
+    puts [format "clock_schedule: %s flops at %.1f ps for a lead of %.1f ps" $clock $mean $lead($clock)]
+  }
+  return $added
 }
 
 # List the taps of a tree: each buffered net with its driver's arrival and its center
@@ -234,7 +315,7 @@ proc clock_schedule_delay_early_leaves {clock_name tolerance_ps buffer_master ro
     set mean [clock_schedule_mean_arrival $clock_name]
     set early [dict create]
     foreach pin [all_registers -clock_pins -clock $clock_name] {
-      if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
       if {[get_property $pin arrival_max_rise] >= $mean - $tolerance_ps} continue
       set net [get_nets -of_objects $pin]
       foreach driver [get_pins -of_objects $net -filter "direction == output"] {

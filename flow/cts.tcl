@@ -31,14 +31,28 @@ set detached [clock_schedule_detach $plan]
 # Clock wires are estimated on M5, which has about a third of the resistance that the platform gives all
 # layers.
 set_wire_rc -clock -layer M5
+set tree_args {}
+if {[info exists clock_trunk_ports]} {
+  # Run a trunk from each clock pin to its flops, and build the tree below it
+  set roots {}
+  foreach port $clock_trunk_ports {
+    lappend roots [clock_schedule_trunk $port $clock_trunk_buffer $clock_trunk_spacing]
+  }
+  detailed_placement
+  set tree_args [list -clk_nets $roots]
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -balance_levels -dont_use_dummy_load
+  -balance_levels -dont_use_dummy_load {*}$tree_args
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency > $build/cts_latency_tree.txt
 puts "cts: trees built"
+
+# Lengthen a tree that is shorter than the lead of its scheduled pins
+clock_schedule_delay_roots $detached $clock_schedule_root_buffer $clock_schedule_stage_ps
+detailed_placement
 
 # Hang the scheduled pins at their offsets
 set hung [clock_schedule_attach $detached $clock_schedule_buffer $clock_schedule_stage_ps $clock_schedule_wire_ps_per_um]

@@ -17,7 +17,14 @@ check_antennas -report_file $build/final_antennas.txt
 write_db $build/final.odb
 
 # Write the netlist without fill and decaps
-write_verilog -remove_cells {FILLER* DECAP*} $build/final.v
+# write_verilog -remove_cells matches only cells with a timing view, which fill and decaps lack, so they
+# are deleted from the session's copy of the database after it is written.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog $build/final.v
 
 # Extract parasitics and time the routed layout
 level_constraints

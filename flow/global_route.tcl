@@ -7,12 +7,14 @@ source $root/flow/level.tcl
 read_db $build/cts.odb
 level_setup
 level_constraints
+set_thread_count $route_threads
 
 # Route globally
 set_routing_layers -signal $route_layers -clock $route_layers
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $build/grt_congestion.rpt -verbose
 puts "global_route: done"
 
 # Repair on global route parasitics

@@ -22,7 +22,7 @@ if {[[ord::get_db] getTech] eq "NULL" || [llength [[ord::get_db] getLibs]] == 0}
 # The macros ship one typical view, which serves both corners and gets its own derate in the SDC. Reading
 # it for the second corner warns that the library exists, and the corner still gets its arcs.
 source $platform_dir/liberty_suppressions.tcl
-set corner_process {slow SS fast FF}
+set corner_process {slow SS typical TT fast FF}
 set platform_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 set lib_dir $platform_dir/lib/NLDM
 define_corners {*}$platform_corners

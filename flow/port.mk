@@ -81,29 +81,32 @@ grt_SCRIPT := flow/global_route.tcl
 route_SCRIPT := flow/detail_route.tcl
 final_SCRIPT := flow/final.tcl
 
-# Detailed routing runs on six cores, as set in the routing settings
-PORT_ROUTE_CPUS ?= 4-7,12-13
+# Global and detailed routing run on twelve cores, as set in the routing settings
+PORT_ROUTE_CPUS ?= 0-11
 route_PIN := taskset -c $(PORT_ROUTE_CPUS)
+grt_PIN := $(route_PIN)
 
 define port_stage
 $(PORT_BUILD)/$(1).hash: $($(1)_SCRIPT) $($(1)_INPUTS) $(PORT_COMMON) content-check
 	$$(content_hash)
 $(PORT_BUILD)/$(1).odb: $(PORT_BUILD)/$(1).hash
-	$$(call run_logged,$(TOOL_ENV) LEVEL=llr_port BUILD=$(PORT_BUILD) $(or $($(1)_PIN),$(PIN)) $(OPENROAD) -no_init -no_splash -exit -threads 4 $($(1)_SCRIPT),$(PORT_BUILD)/logs/$(1).log)
+	$$(call run_logged,$(TOOL_ENV) LEVEL=llr_port BUILD=$(PORT_BUILD) $$(or $$($(1)_PIN),$$(PIN)) $(OPENROAD) -no_init -no_splash -exit -threads 4 $($(1)_SCRIPT),$(PORT_BUILD)/logs/$(1).log)
 endef
 $(foreach stage,$(PORT_STAGES),$(eval $(call port_stage,$(stage))))
 
 # Write the abstract and one timing view a corner, each in a session of its own
 # ABSTRACT_SOURCE=cts writes them from the clock tree's database, so that the top can start ahead of routing.
 ABSTRACT_SOURCE ?= final
-$(PORT_BUILD)/abstract.hash: flow/port/abstract.tcl flow/clock_schedule.tcl $(PORT_BUILD)/$(ABSTRACT_SOURCE).odb $(PORT_SDC) \
+$(PORT_BUILD)/abstract.hash: flow/abstract.tcl flow/level.tcl flow/clock_schedule.tcl $(PORT_BUILD)/$(ABSTRACT_SOURCE).odb $(PORT_SDC) \
     $(PORT_COMMON) content-check
 	$(content_hash)
 $(PORT_BUILD)/llr_port.lef: $(PORT_BUILD)/abstract.hash
-	$(call run_logged,$(TOOL_ENV) BUILD=$(PORT_BUILD) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/port/abstract.tcl,$(PORT_BUILD)/logs/abstract_slow.log)
-	$(call run_logged,$(TOOL_ENV) BUILD=$(PORT_BUILD) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/port/abstract.tcl,$(PORT_BUILD)/logs/abstract_fast.log)
+	$(call run_logged,$(TOOL_ENV) LEVEL=llr_port BUILD=$(PORT_BUILD) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/abstract.tcl,$(PORT_BUILD)/logs/abstract_slow.log)
+	$(call run_logged,$(TOOL_ENV) LEVEL=llr_port BUILD=$(PORT_BUILD) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/abstract.tcl,$(PORT_BUILD)/logs/abstract_fast.log)
+	$(call run_logged,$(TOOL_ENV) LEVEL=llr_port BUILD=$(PORT_BUILD) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/abstract.tcl,$(PORT_BUILD)/logs/abstract_typical.log)
 
-$(PORT_BUILD)/llr_port_clock_slow.txt $(PORT_BUILD)/llr_port_slow.lib $(PORT_BUILD)/llr_port_fast.lib: $(PORT_BUILD)/llr_port.lef ;
+$(PORT_BUILD)/llr_port_clock_slow.txt $(PORT_BUILD)/llr_port_slow.lib $(PORT_BUILD)/llr_port_fast.lib \
+  $(PORT_BUILD)/llr_port_typical.lib: $(PORT_BUILD)/llr_port.lef ;
 
 # Draw the placed partition
 $(PORT_BUILD)/place.png: $(PORT_BUILD)/place.odb flow/top/image.tcl

@@ -73,10 +73,10 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 # on eight cores, as set in the routing settings.
 TOP_ROUTE_SETTINGS := flow/settings/llr_top_route.tcl
 TOP_ROUTE_CPUS ?= 4-11
-TOP_STAGE = TMPDIR=/tmp TERM=xterm LEVEL=llr_top BUILD=$(TOP_BUILD) taskset -c $(2) openroad -no_init -no_splash -exit -threads 4 $(1)
+TOP_STAGE = TMPDIR=/tmp TERM=xterm LEVEL=llr_top BUILD=$(TOP_BUILD) $(3) taskset -c $(2) openroad -no_init -no_splash -exit -threads 4 $(1)
 define top_stage_run
 	@mkdir -p $(TOP_BUILD)/logs
-	bash -o pipefail -c 'start=$$(date +%s); $(call TOP_STAGE,$(1),$(3)) 2>&1 | tee $(TOP_BUILD)/logs/$(2).log && \
+	bash -o pipefail -c 'start=$$(date +%s); $(call TOP_STAGE,$(1),$(3),$(4)) 2>&1 | tee $(TOP_BUILD)/logs/$(2).log && \
 	  echo "$(2) $$(($$(date +%s) - start)) s" | tee -a $(TOP_BUILD)/logs/stage_times.txt'
 endef
 
@@ -162,3 +162,14 @@ check-floorplan-bad: $(FLOORPLAN_BAD_DB)
 	@echo "check-floorplan-bad: every fault failed the check"
 
 top-hash-check:
+
+# Write the top's abstract and one timing view a corner, each in a session of its own
+.PHONY: abstract-top
+abstract-top: $(TOP_BUILD)/llr_top.lef
+$(TOP_BUILD)/abstract.hash: flow/abstract.tcl flow/level.tcl flow/clock_schedule.tcl $(TOP_BUILD)/final.odb $(TOP_SDC) \
+    $(TOP_COMMON) top-hash-check
+	$(top_hash)
+$(TOP_BUILD)/llr_top.lef: $(TOP_BUILD)/abstract.hash
+	$(call top_stage_run,flow/abstract.tcl,abstract_slow,$(TOP_CPUS),CORNERS=slow)
+	$(call top_stage_run,flow/abstract.tcl,abstract_fast,$(TOP_CPUS),CORNERS=fast)
+	$(call top_stage_run,flow/abstract.tcl,abstract_typical,$(TOP_CPUS),CORNERS=typical)

@@ -32,15 +32,15 @@ xcheck-bad:
 	@echo "xcheck-bad: the check failed on the lost reset, as it must"
 
 # SLVT share and hold buffer area of each level
-# The databases are those of placement for now. Before the clock tree the hold check fails, because it
-# cannot judge a level that has had no hold repair.
+# The databases are the final ones. Before the clock tree the hold check fails, because it cannot judge a
+# level that has had no hold repair.
 SLVT_LIMIT_PCT ?= 28
 HOLD_PORT_LIMIT_PCT ?= 8
 HOLD_TOP_LIMIT_PCT ?= 10
-SLVT_PORT_DB ?= build/llr_port/place.odb
-SLVT_TOP_DB ?= build/llr_top/place.odb
-HOLD_PORT_DB ?= build/llr_port/place.odb
-HOLD_TOP_DB ?= build/llr_top/place.odb
+SLVT_PORT_DB ?= build/llr_port/final.odb
+SLVT_TOP_DB ?= build/llr_top/final.odb
+HOLD_PORT_DB ?= build/llr_port/final.odb
+HOLD_TOP_DB ?= build/llr_top/final.odb
 slvt-port:
 	CHECK_DB=$(SLVT_PORT_DB) CHECK_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(CHECK_OPENROAD) flow/checks/slvt_share.tcl
 slvt-top:
@@ -50,12 +50,13 @@ hold-buffers-port:
 hold-buffers-top:
 	CHECK_DB=$(HOLD_TOP_DB) CHECK_LIMIT_PCT=$(HOLD_TOP_LIMIT_PCT) $(CHECK_OPENROAD) flow/checks/hold_buffers.tcl
 
-# Write the bad databases from a copy of the placed partition
+# Write the bad databases from a copy of the placed partition, which has no clock tree
 CHECKS_BAD := $(CHECKS_BUILD)/bad
+CHECKS_BAD_BASE ?= build/llr_port/place.odb
 checks-bad-db:
 	@mkdir -p $(CHECKS_BAD)
-	@test -s $(SLVT_PORT_DB) || { echo "checks-bad-db: $(SLVT_PORT_DB) is missing"; exit 1; }
-	cp $(SLVT_PORT_DB) $(CHECKS_BAD)/place.odb
+	@test -s $(CHECKS_BAD_BASE) || { echo "checks-bad-db: $(CHECKS_BAD_BASE) is missing"; exit 1; }
+	cp $(CHECKS_BAD_BASE) $(CHECKS_BAD)/place.odb
 	CHECK_DB=$(CHECKS_BAD)/place.odb BREAK_OUT=$(CHECKS_BAD) $(CHECK_OPENROAD) tests/cases/checks_break.tcl
 
 # Run a check that must fail with a given message: target, script, database, limit, message

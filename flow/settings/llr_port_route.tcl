@@ -20,10 +20,22 @@ set cts_setup_margin 0
 set cts_hold_margin 10
 
 # Routing
-# Signals and clocks route on M2 to M5, and M1 carries the cell pins. Global routing leaves a quarter of
-# each layer's tracks free for the detailed router.
+# Signals and clocks route on M2 to M5, and M1 carries the cell pins. Global routing reserves a tenth of
+# each layer's tracks. With a quarter reserved it kept three overflowing cells on M2 and M4, at 46% and
+# 45% use, through a hundred extra iterations; at a tenth the same three remain after ten, and the
+# detailed router takes them.
 set route_layers M2-M5
-set route_adjustment 0.25
+set route_adjustment 0.10
+set route_congestion_iterations 10
 set route_hold_margin 5
-set route_threads 6
+set route_threads 12
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
+
+# Reasons for the scheduled pins
+# The own clock tree check prints them in the table of offsets.
+set latency_reasons {
+  fakeram7_256x32/clk {Index word to ring address and store request in one cycle (cycle 3)}
+  fakeregfile_64x64/rclk {Scan loop: macro word and merge to the word register in one cycle}
+  fakeregfile_64x64/wclk {Write data come from the merge at the end of the cycle, so an early clock would only cut their setup time}
+}

@@ -5,7 +5,7 @@ set design llr_top
 set netlist build/llr_top/synth.v
 set partition_master llr_port
 set partition_lef build/llr_port/llr_port.lef
-set partition_libs {slow build/llr_port/llr_port_slow.lib fast build/llr_port/llr_port_fast.lib}
+set partition_libs {slow build/llr_port/llr_port_slow.lib fast build/llr_port/llr_port_fast.lib typical build/llr_port/llr_port_typical.lib}
 set sdc_file constraints/llr_top.func.sdc
 
 # Floorplan

@@ -7,6 +7,11 @@
 set latency_plan {
   fakeram7_256x256/clk -100
 }
+set latency_reasons {
+  fakeram7_256x256/clk {Bank word to the bank register and the up link in one cycle}
+  llr_port/core_clk {Hung ahead by the partition's mean insertion, so that its flops fall in line with the top's}
+  llr_port/pcs_clk {Hung ahead by the partition's mean insertion, so that its flops fall in line with the top's}
+}
 set partition_clock_pins {core_clk core_clk pcs_clk pcs_clk}
 set partition_latency_file build/llr_port/llr_port_clock_slow.txt
 
@@ -27,7 +32,21 @@ set cts_hold_margin 10
 # Routing
 # Signals and clocks route on M2 to M7. M8 and M9 carry the supplies alone.
 set route_layers M2-M7
-set route_adjustment 0.25
+set route_adjustment 0.10
+set route_congestion_iterations 10
 set route_hold_margin 5
 set route_threads 8
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# The partitions lead the top's flops by about 300 ps of their own insertion, more than the top's
+# tree gives, so the top's flop tree gets BUFx2 stages in front of its root until it is one stage longer.
+set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
+
+# Clock trunks
+# The clock pins lie on the die's edge, up to 260 um from the middle of their flops. A buffer every 60 um
+# from each pin to that middle keeps the trunk's slew low; a BUFx2 drive over that wire gave 540 ps of
+# slew and 390 ps of delay before the first tree buffer. The trunk's cell is outside the tree's buffer
+# list, because the tree builder skips a net that one of its own buffers drives.
+set clock_trunk_ports {core_clk pcs_clk0 pcs_clk1 pcs_clk2 pcs_clk3}
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_spacing 60

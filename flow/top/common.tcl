@@ -46,6 +46,7 @@ proc find_instances {master_name pattern} {
 proc read_partition_views {} {
   global partition_libs partition_master
   foreach {corner path} $partition_libs {
+    if {[lsearch $::platform_corners $corner] < 0} continue
     if {[file exists $path]} {
       read_liberty -corner $corner $path
     } else {
