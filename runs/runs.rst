@@ -115,6 +115,39 @@ where the stage reached has none yet. The records named in the last column give 
      - 7,585
      - flow of e429469 (chains start at their pins, partition scan pins beside each partition),
        partition abstract of P6; func view with ``scan_en`` at 0 gives the same figure
+   * - T6
+     - llr_top
+     - placement
+     - +63.2
+     - 0
+     -
+     -
+     -
+     - 7,579
+     - partition abstract of P8's clock tree database; detailed placement reach doubled (DPL-0036
+       by the notch); flow of 50abc8a
+   * - P8
+     - llr_port
+     - clock tree
+     - +0.1
+     - 0
+     - +6.5
+     -
+     -
+     - 9,752
+     - SRAM clock pins within 12 ps of their offsets; skew 115 ps at SS; 8,808 hold buffers, 6.58%;
+       flow of 50abc8a; record "Partition clock tree: schedule, skew and hold buffers"
+   * - T7
+     - llr_top
+     - clock tree (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - tree arrivals 865 to 1,214 ps; hold repair stopped at 15,005 buffers (RSZ-0060); record
+       "Top clock tree: insertion, skew and the clock pins"
    * - B1
      - llr_top
      - testbench
