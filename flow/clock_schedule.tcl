@@ -337,3 +337,87 @@ proc clock_schedule_delay_early_leaves {clock_name tolerance_ps buffer_master ro
   }
   return $added
 }
+
+# Split a clock's flops into regions, each behind a root buffer at its center
+# Regions are horizontal bands given as {name low high} in microns. The first region's root stays on the
+# clock net, so that a trunk heads for it, and the others are left for the trunk's end. Returns a list of
+# {name root net low high}.
+proc clock_schedule_regions {clock_name regions master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set clock_net [$block findNet $clock_name]
+  set made {}
+  foreach region $regions {
+    lassign $region name low high
+    set members {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$clock_net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$y < $low * $dbu || $y >= $high * $dbu} continue
+      lappend members $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $members] == 0} {
+      error "clock_schedule: region $name of $clock_name holds no flops"
+    }
+    set root [odb::dbInst_create $block $master clkregion_${clock_name}_$name]
+    $root setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+    $root setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clkregion_${clock_name}_${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$root findITerm Y] connect $net
+    if {[llength $made] == 0} {
+      [$root findITerm A] connect $clock_net
+    }
+    lappend made [list $name [$root getName] [$net getName] $low $high]
+    puts "clock_schedule: region $name of $clock_name, [llength $members] flops"
+  }
+  return $made
+}
+
+# Median flop arrival of a clock inside one region, in ps
+proc clock_schedule_region_median {clock_name low high} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set y [lindex [$inst getLocation] 1]
+    if {$y < $low * $dbu || $y >= $high * $dbu} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set sorted [lsort -real $arrivals]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Line the regions up
+# The region whose flops arrive first gets one more buffer in front of its root, a round at a time,
+# until the medians are within the tolerance.
+proc clock_schedule_balance_regions {clock_name made tolerance_ps master_name rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set medians {}
+    foreach region $made {
+      lassign $region name root net low high
+      lappend medians [list [clock_schedule_region_median $clock_name $low $high] $root $name]
+    }
+    set medians [lsort -real -index 0 $medians]
+    set first [lindex $medians 0]
+    set last [lindex $medians end]
+    puts [format "clock_schedule: %s regions from %.1f (%s) to %.1f ps (%s)" $clock_name \
+      [lindex $first 0] [lindex $first 2] [lindex $last 0] [lindex $last 2]]
+    if {[lindex $last 0] - [lindex $first 0] <= $tolerance_ps} break
+    set input [get_pins [lindex $first 1]/A]
+    set name clkbalance_${clock_name}_$round
+    insert_buffer -buffer_cell $master_name -net [get_nets -of_objects $input] -load_pins $input \
+      -buffer_name $name -net_name ${name}_net
+    detailed_placement
+  }
+}

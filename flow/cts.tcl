@@ -32,19 +32,44 @@ set detached [clock_schedule_detach $plan]
 # layers.
 set_wire_rc -clock -layer M5
 set tree_args {}
+set region_roots {}
 if {[info exists clock_trunk_ports]} {
-  # Run a trunk from each clock pin to its flops, and build the tree below it
+  # Split a clock's flops into regions, each with a root at its center
+  foreach {clock regions} $clock_regions {
+    set made($clock) [clock_schedule_regions $clock $regions $clock_trunk_buffer]
+  }
+
+  # Run a trunk from each clock pin to its flops, or to its first region, and build the trees below
   set roots {}
   foreach port $clock_trunk_ports {
-    lappend roots [clock_schedule_trunk $port $clock_trunk_buffer $clock_trunk_spacing]
+    set trunk [clock_schedule_trunk $port $clock_trunk_buffer $clock_trunk_spacing]
+    if {![info exists made($port)]} {
+      lappend roots $trunk
+      continue
+    }
+    foreach region $made($port) {
+      set root_input [[[ord::get_db_block] findInst [lindex $region 1]] findITerm A]
+      if {[$root_input getNet] eq "NULL"} {
+        $root_input connect [[ord::get_db_block] findNet $trunk]
+      }
+      lappend roots [lindex $region 2]
+    }
   }
   detailed_placement
-  set tree_args [list -clk_nets $roots]
+  set tree_args [list -clk_nets $roots -distance_between_buffers $cts_buffer_distance]
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -balance_levels -dont_use_dummy_load {*}$tree_args
 set_propagated_clock [all_clocks]
+if {[info exists clock_trunk_ports]} {
+  # Buffer the long wires from the trunks to the region roots, and line the regions up
+  repair_clock_nets -max_wire_length $clock_max_wire
+  detailed_placement
+  foreach clock [array names made] {
+    clock_schedule_balance_regions $clock $made($clock) $clock_region_tolerance_ps $clock_schedule_buffer 12
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency > $build/cts_latency_tree.txt

@@ -9,6 +9,15 @@ level_setup
 level_constraints
 set_thread_count $route_threads
 
+# Take the tree's non-default rules off its nets
+# The tree builder gives its nets double spacing. After hold repair the partition's incremental route
+# then stopped on congestion (GRT-0232) and freed those nets one at a time, a full set of iterations each.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route globally
 set_routing_layers -signal $route_layers -clock $route_layers
 set_global_routing_layer_adjustment $route_layers $route_adjustment
@@ -25,7 +34,7 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_repair.rpt
 check_placement -verbose
 puts "global_route: repaired"
 

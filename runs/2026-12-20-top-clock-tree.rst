@@ -88,6 +88,50 @@ trunk (seven buffers over 266 um from the pin at the left edge, y = 198 um, to t
 stages, 130 ps later. That is still over the specification's 600 ps of insertion, once the partitions'
 305 ps is hung below the top's flops, and 162 ps of skew.
 
+Two regions
+-----------
+
+The flops fall into two regions: 5,763 in the band and the strip above it (center 182, 197 um, right
+on the clock pin's line) and 2,513 in the channel beside the column (center 156, 498 um), most of them
+store link stages that span 435 um of height. A trial on a copy gave each region a BUFx16f root at its
+center and a tree of its own (clusters of 30 within 60 um, buffers every 60 um on tree segments,
+long wires buffered), with the trunk run along the pin's line to the band's root and the channel's
+root fed from the trunk's end. The band's flops then arrived at 437 ps (median) and the channel's at
+613 ps. Seven BUFx4 stages in front of the band's root brought the two in line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Min (ps)
+     - Median (ps)
+     - Max (ps)
+   * - band and strip
+     - 608
+     - 620
+     - 688
+   * - channel
+     - 582
+     - 612
+     - 652
+
+That is 106 ps of spread and 688 ps of insertion, both still over the targets (100 and 600 ps), with
+the channel's own tree as the long pole.
+
+The regions went into the flow (``clock_regions`` in the top's route settings) for run T8, which
+built the same two trees and lined their medians up at 611.8 and 619.9 ps. The scheduled pins did not
+settle: the trim loop still moved 21, 18 and 12 of the 24 hung buffers in its three rounds. Repair
+then found::
+
+   setup: 2174 endpoints, worst -787.1 ps at scan_out[8]
+   hold:  8098 endpoints, worst -1140.6 ps at u_port0/scan_in[8]
+   [INFO RSZ-0032] Inserted 14879 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Both worst endpoints are scan ports of the PCS clock chains, which the flow times at the core
+clock's period with ``scan_en`` free, against partition clock pins whose hang did not converge. T8
+wrote no database.
+
 Where this leaves the top
 -------------------------
 

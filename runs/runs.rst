@@ -148,6 +148,17 @@ where the stage reached has none yet. The records named in the last column give 
      -
      - tree arrivals 865 to 1,214 ps; hold repair stopped at 15,005 buffers (RSZ-0060); record
        "Top clock tree: insertion, skew and the clock pins"
+   * - T8
+     - llr_top
+     - clock tree (stopped)
+     - -787.1
+     -
+     - -1,140.6
+     -
+     -
+     -
+     - two clock regions lined up at 612 and 620 ps; 24 hung pins unsettled; hold repair stopped at
+       14,879 buffers (RSZ-0060); record "Top clock tree: insertion, skew and the clock pins"
    * - B1
      - llr_top
      - testbench

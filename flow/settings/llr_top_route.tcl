@@ -16,12 +16,12 @@ set partition_clock_pins {core_clk core_clk pcs_clk pcs_clk}
 set partition_latency_file build/llr_port/llr_port_clock_slow.txt
 
 # Clock tree
-# As in the partition: low-Vt buffers, clock wires estimated on M5, leaf clusters of 20 flops, and a
-# BUFx4 of its own for each scheduled pin.
+# As in the partition, low-Vt buffers, clock wires estimated on M5 and a BUFx4 of its own for each
+# scheduled pin. Leaf clusters take 30 flops within 60 um, since the top's flops are sparser.
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_cluster_size 20
-set cts_cluster_diameter 50
+set cts_cluster_size 30
+set cts_cluster_diameter 60
 set clock_schedule_buffer BUFx4_ASAP7_75t_L
 set clock_schedule_stage_ps 20
 set clock_schedule_wire_ps_per_um 0.3
@@ -50,3 +50,17 @@ set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
 set clock_trunk_ports {core_clk pcs_clk0 pcs_clk1 pcs_clk2 pcs_clk3}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_spacing 60
+
+# Clock regions
+# The core clock's flops lie in the band with the strip above it, and in the channel beside the column,
+# whose store link stages span 435 um of height. Each region gets a root at its center and a tree of its
+# own, and the trunk runs along the pin's line to the band's root. The region that arrives first gets
+# buffers in front of its root until the medians are within 12 ps. Tree segments get a buffer every
+# 60 um and clock wires longer than 100 um are buffered; a trial with them gave 582 to 688 ps over both
+# regions, against 865 to 1,214 ps with one tree from the pin.
+set clock_regions {
+  core_clk {{band 0 330} {channel 330 1000}}
+}
+set clock_region_tolerance_ps 12
+set cts_buffer_distance 60
+set clock_max_wire 100
