@@ -5,6 +5,7 @@ proc level_setup {} {
   global root level
   uplevel #0 [list source $root/flow/platform.tcl]
   uplevel #0 [list source $root/flow/settings/$level.tcl]
+  uplevel #0 [list source $root/flow/settings/clock_and_route.tcl]
   uplevel #0 [list source $root/flow/settings/${level}_route.tcl]
   if {[info exists ::partition_libs]} {
     foreach {corner path} $::partition_libs {

@@ -55,7 +55,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 
 # Run the partition's physical stages, each from the checkpoint of the one before
 PORT_STAGES := floorplan pins macros pdn scan gpl stitch place cts grt route final
-PORT_ROUTE_SETTINGS := flow/settings/llr_port_route.tcl
+PORT_ROUTE_SETTINGS := flow/settings/clock_and_route.tcl flow/settings/llr_port_route.tcl
 floorplan_INPUTS := $(PORT_BUILD)/synth.v
 pins_INPUTS := $(PORT_BUILD)/floorplan.odb $(PORT_BUILD)/synth.v
 macros_INPUTS := $(PORT_BUILD)/pins.odb

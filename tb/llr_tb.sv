@@ -634,13 +634,27 @@ module llr_tb;
     end
   end
 
+  // Count every error of the bench and its monitors
+  function automatic int error_count();
+    int total;
+    total = bench_errors + int'(scoreboard_errors) + int'(peer_errors);
+    for (int n = 0; n < 4; n++) total += int'(sink_errors[n]) + int'(channel_stat[n].errors);
+    return total;
+  endfunction
+
+  // Print the verdict and stop
+  task automatic finish_run(input int count);
+    failures = count;
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
   // watchdog
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge core_clk);
     fail($sformatf("watchdog: no verdict after %0d cycles", WATCHDOG_CYCLES));
-    failures = bench_errors;
-    $display("BENCH FAIL");
-    $finish;
+    finish_run(bench_errors);
   end
 
   // Stop a failing run a while after its first error. The rest of the run would add little to the log,
@@ -648,20 +662,13 @@ module llr_tb;
   localparam int STOP_AFTER_ERROR_CYCLES = 2000;
   int error_total;
   initial error_total = 0;
-  always @(posedge core_clk) begin
-    int total;
-    total = bench_errors + int'(scoreboard_errors) + int'(peer_errors);
-    for (int n = 0; n < 4; n++) total += int'(sink_errors[n]) + int'(channel_stat[n].errors);
-    error_total <= total;
-  end
+  always @(posedge core_clk) error_total <= error_count();
 
   initial begin
     wait (error_total != 0);
     repeat (STOP_AFTER_ERROR_CYCLES) @(posedge core_clk);
     progress($sformatf("stopped %0d cycles after the first error", STOP_AFTER_ERROR_CYCLES));
-    failures = error_total;
-    $display("BENCH FAIL");
-    $finish;
+    finish_run(error_total);
   end
 
   // first transfer after each reset ends
@@ -2771,12 +2778,8 @@ module llr_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(100);
-    failures = bench_errors + int'(scoreboard_errors) + int'(peer_errors);
-    for (int n = 0; n < 4; n++) failures += int'(sink_errors[n]) + int'(channel_stat[n].errors);
-    progress($sformatf("finished with %0d errors", failures));
-    if (failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    progress($sformatf("finished with %0d errors", error_count()));
+    finish_run(error_count());
   end
 
   // The simulator stops at its first $error, so the verdict line is printed first.

@@ -16,31 +16,14 @@ set partition_clock_pins {core_clk core_clk pcs_clk pcs_clk}
 set partition_latency_file build/llr_port/llr_port_clock_slow.txt
 
 # Clock tree
-# As in the partition, low-Vt buffers, clock wires estimated on M5 and a BUFx4 of its own for each
-# scheduled pin. Leaf clusters take 30 flops within 60 um, since the top's flops are sparser.
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Leaf clusters take 30 flops within 60 um, since the top's flops are sparser than the partition's.
 set cts_cluster_size 30
 set cts_cluster_diameter 60
-set clock_schedule_buffer BUFx4_ASAP7_75t_L
-set clock_schedule_stage_ps 20
-set clock_schedule_wire_ps_per_um 0.3
-set clock_schedule_tolerance_ps 8
-set cts_setup_margin 0
-set cts_hold_margin 10
 
 # Routing
 # Signals and clocks route on M2 to M7. M8 and M9 carry the supplies alone.
 set route_layers M2-M7
-set route_adjustment 0.10
-set route_congestion_iterations 10
-set route_hold_margin 5
 set route_threads 8
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-
-# The partitions lead the top's flops by about 300 ps of their own insertion, more than the top's
-# tree gives, so the top's flop tree gets BUFx2 stages in front of its root until it is one stage longer.
-set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
 
 # Clock trunks
 # The clock pins lie on the die's edge, up to 260 um from the middle of their flops. A buffer every 60 um

@@ -1,0 +1,29 @@
+# Clock tree and routing settings of both levels
+
+# Clock tree
+# Low-Vt buffers, which the flops' clock pins see as shorter insertion. Each scheduled pin gets a BUFx4
+# of its own, fed from the tree net that comes nearest its target, and is trimmed to within 8 ps of
+# it, inside the specification's 20 ps. The estimates give the first choice of tap: about 20 ps for
+# the buffer and 0.3 ps a micron of clock wire. A tree shorter than its scheduled pins' lead gets
+# BUFx2 stages in front of its root.
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_schedule_buffer BUFx4_ASAP7_75t_L
+set clock_schedule_stage_ps 20
+set clock_schedule_wire_ps_per_um 0.3
+set clock_schedule_tolerance_ps 8
+set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
+
+# Hold is repaired with 10 ps to spare after the tree and 5 ps on global route parasitics, because
+# flat timing across the partition's edge has read a few ps worse than the partition alone.
+set cts_setup_margin 0
+set cts_hold_margin 10
+set route_hold_margin 5
+
+# Routing
+# Global routing reserves a tenth of each layer's tracks. With a quarter reserved the partition kept
+# three overflowing cells on M2 and M4, at 46% and 45% use, through a hundred extra iterations; at a
+# tenth the same three remain after ten, and the detailed router takes them.
+set route_adjustment 0.10
+set route_congestion_iterations 10
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
