@@ -4,7 +4,7 @@ set root [file normalize [file dirname [info script]]/..]
 set level $::env(LEVEL)
 set build $::env(BUILD)
 source $root/flow/level.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 level_setup
 
 # Check the routed layout

@@ -26,13 +26,15 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file $build/grt_congestion.rpt -verbose
 puts "global_route: done"
 
-# Repair on global route parasitics
-# Repair moves cells, so the touched nets are routed again incrementally.
+# Repair setup on global route parasitics
+# Repair moves cells, so the touched nets are routed again incrementally. Hold stays with the tree's
+# repair: hold repair here added buffers around 2,400 endpoints of the partition, and the incremental
+# route then stopped on congestion (GRT-0232) and did not finish in ten minutes. What hold misses
+# remain after routing are mended on the routed database.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_repair.rpt
 check_placement -verbose

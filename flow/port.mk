@@ -54,7 +54,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 	$(call run_logged,$(TOOL_ENV) LEVEL=llr_top OUT=$(TOP_BUILD) RTL_FILES="$(RTL_SOURCES)" $(PIN) $(YOSYS) -c flow/synth.tcl,$(TOP_BUILD)/logs/synth.log)
 
 # Run the partition's physical stages, each from the checkpoint of the one before
-PORT_STAGES := floorplan pins macros pdn scan gpl stitch place cts grt route final
+PORT_STAGES := floorplan pins macros pdn scan gpl stitch place cts grt route eco final
 PORT_ROUTE_SETTINGS := flow/settings/clock_and_route.tcl flow/settings/llr_port_route.tcl
 floorplan_INPUTS := $(PORT_BUILD)/synth.v
 pins_INPUTS := $(PORT_BUILD)/floorplan.odb $(PORT_BUILD)/synth.v
@@ -67,7 +67,8 @@ place_INPUTS := $(PORT_BUILD)/stitch.odb $(PORT_SDC)
 cts_INPUTS := $(PORT_BUILD)/place.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl flow/clock_schedule.tcl
 grt_INPUTS := $(PORT_BUILD)/cts.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl
 route_INPUTS := $(PORT_BUILD)/grt.odb $(PORT_ROUTE_SETTINGS) flow/level.tcl
-final_INPUTS := $(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl
+eco_INPUTS := $(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl
+final_INPUTS := $(PORT_BUILD)/eco.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl
 floorplan_SCRIPT := flow/port/floorplan.tcl
 pins_SCRIPT := flow/port/pins.tcl
 macros_SCRIPT := flow/port/macros.tcl
@@ -79,12 +80,14 @@ place_SCRIPT := flow/port/place.tcl
 cts_SCRIPT := flow/cts.tcl
 grt_SCRIPT := flow/global_route.tcl
 route_SCRIPT := flow/detail_route.tcl
+eco_SCRIPT := flow/eco.tcl
 final_SCRIPT := flow/final.tcl
 
 # Global and detailed routing run on twelve cores, as set in the routing settings
 PORT_ROUTE_CPUS ?= 0-11
 route_PIN := taskset -c $(PORT_ROUTE_CPUS)
 grt_PIN := $(route_PIN)
+eco_PIN := $(route_PIN)
 
 define port_stage
 $(PORT_BUILD)/$(1).hash: $($(1)_SCRIPT) $($(1)_INPUTS) $(PORT_COMMON) content-check

@@ -14,11 +14,10 @@ set clock_schedule_wire_ps_per_um 0.3
 set clock_schedule_tolerance_ps 8
 set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
 
-# Hold is repaired with 10 ps to spare after the tree and 5 ps on global route parasitics, because
-# flat timing across the partition's edge has read a few ps worse than the partition alone.
+# Hold is repaired with 10 ps to spare after the tree, because flat timing across the partition's edge
+# has read a few ps worse than the partition alone.
 set cts_setup_margin 0
 set cts_hold_margin 10
-set route_hold_margin 5
 
 # Routing
 # Global routing reserves a tenth of each layer's tracks. With a quarter reserved the partition kept
