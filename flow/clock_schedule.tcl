@@ -188,14 +188,20 @@ proc clock_schedule_taps {port_name} {
 }
 
 # Pick the tap whose arrival, plus the stage delay and its wire, comes nearest the target
+# The wire estimate holds for short wires only, so taps beyond the reach count only where no tap is
+# within it.
 proc clock_schedule_pick {taps x y target stage_ps wire_ps_per_um} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach $::clock_schedule_reach_um
   set best {}
   set best_error 1e9
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     set error [expr {abs($arrival + $stage_ps + $wire_ps_per_um * $distance - $target)}]
+    if {$distance > $reach} {
+      set error [expr {$error + 1e6}]
+    }
     if {$error < $best_error} {
       set best_error $error
       set best $net

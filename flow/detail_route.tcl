@@ -15,9 +15,8 @@ global_connect
 check_placement
 
 # Route in detail
-lassign [split $route_layers -] bottom_layer top_layer
 set_routing_layers -signal $route_layers -clock $route_layers
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+detailed_route -output_drc $build/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 puts "detail_route: done"
 

@@ -66,8 +66,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental -allow_congestion
-lassign [split $route_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $route_layers -clock $route_layers
+detailed_route -droute_end_iter 64 -verbose 1
 
 write_db $build/eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -132,6 +132,21 @@ Both worst endpoints are scan ports of the PCS clock chains, which the flow time
 clock's period with ``scan_en`` free, against partition clock pins whose hang did not converge. T8
 wrote no database.
 
+Run T9 limited each hung pin's tap to 80 um, within which the wire estimate holds, and the trim loop
+then settled (6, 2 and 1 buffers moved). Repair found the same two worst endpoints, unchanged::
+
+   setup: 2860 endpoints, worst -787.1 ps at scan_out[8]
+   hold:  5179 endpoints, worst -1140.6 ps at u_port0/scan_in[8]
+   [INFO RSZ-0032] Inserted 14906 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The cause is the PCS clocks. Each ``pcs_clk{n}`` pin lies on the notch's lower edge, beside the top's
+PCS stage flops, while partition n's ``pcs_clk`` pin sits on the partition's lower edge, up to 450 um
+away (partition 0 at the top of the column). No tap of ``pcs_clk0`` lies within reach of it, so the
+hang falls back to an unbuffered wire of about 420 um, and the partition's PCS flops then see their
+clock about a nanosecond late. The hang needs its own trunk toward a far pin, and the PCS stage flops'
+tree must then be delayed to the partition's lead plus that trunk.
+
 Where this leaves the top
 -------------------------
 

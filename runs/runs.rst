@@ -159,6 +159,17 @@ where the stage reached has none yet. The records named in the last column give 
      -
      - two clock regions lined up at 612 and 620 ps; 24 hung pins unsettled; hold repair stopped at
        14,879 buffers (RSZ-0060); record "Top clock tree: insertion, skew and the clock pins"
+   * - T9
+     - llr_top
+     - clock tree (stopped)
+     - -787.1
+     -
+     - -1,140.6
+     -
+     -
+     -
+     - hung pins within 80 um of their taps settle; partition PCS clock pins 420 um from any PCS tap;
+       hold repair stopped at 14,906 buffers; record "Top clock tree: insertion, skew and the clock pins"
    * - B1
      - llr_top
      - testbench

@@ -4,14 +4,15 @@
 # Low-Vt buffers, which the flops' clock pins see as shorter insertion. Each scheduled pin gets a BUFx4
 # of its own, fed from the tree net that comes nearest its target, and is trimmed to within 8 ps of
 # it, inside the specification's 20 ps. The estimates give the first choice of tap: about 20 ps for
-# the buffer and 0.3 ps a micron of clock wire. A tree shorter than its scheduled pins' lead gets
-# BUFx2 stages in front of its root.
+# the buffer and 0.3 ps a micron of clock wire, which holds within a reach of 80 um. A tree shorter
+# than its scheduled pins' lead gets BUFx2 stages in front of its root.
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_schedule_buffer BUFx4_ASAP7_75t_L
 set clock_schedule_stage_ps 20
 set clock_schedule_wire_ps_per_um 0.3
 set clock_schedule_tolerance_ps 8
+set clock_schedule_reach_um 80
 set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
 
 # Hold is repaired with 10 ps to spare after the tree, because flat timing across the partition's edge
@@ -25,4 +26,11 @@ set cts_hold_margin 10
 # tenth the same three remain after ten, and the detailed router takes them.
 set route_adjustment 0.10
 set route_congestion_iterations 10
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Fill and decaps come in each Vt, since the filler takes a cell of its neighbours' implant.
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
