@@ -422,27 +422,47 @@ the clock tree run.
      - ``clk`` of the 16 ``fakeram7_256x256`` (top)
      - −100 ps
      - Bank word to the bank register and the up link in one cycle
-     - not yet measured
+     - not measured (the top's tree does not close yet)
    * - Index
      - ``clk`` of the 2 ``fakeram7_256x32`` (partition)
      - −80 ps
      - Index word to ring address and store request in one cycle (cycle 3)
-     - not yet measured
+     - −82.6 and −72.4 ps
    * - Bitmap read
      - ``rclk`` of ``fakeregfile_64x64`` (partition)
      - −80 ps
      - Scan loop: macro word and merge to the word register in one cycle
-     - not yet measured
+     - −76.9 ps
    * - Bitmap write
      - ``wclk`` of ``fakeregfile_64x64`` (partition)
      - 0 ps
      - Write data come from the merge at the end of the cycle, so an early clock would only cut
        their setup time
-     - not yet measured
+     - −8.6 ps
 
 An early clock at a macro also eases hold on its inputs, and it takes the offset from their setup.
 The macro inputs are therefore driven straight from flops. Every figure in this table rests on the
-typical-only SRAM views and is an estimate.
+typical-only SRAM views and is an estimate. The achieved offsets are those of the partition's clock
+tree run (P8), read by the own clock tree check at SS on placement parasitics, against the mean
+arrival at the partition's flops; the routed figures replace them once the partition is routed.
+
+How the trees are built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder ignores pin latencies and puts macro clock pins on a tree of their own, so the
+scheduled pins are taken off their clock net before the tree is built. The flops' tree is built
+first. Each scheduled pin then gets a BUFx4 of its own beside the macro, fed from the tree net whose
+arrival plus the buffer comes nearest the pin's target (the mean flop arrival plus the offset), and is
+moved to another tap until it lies within 8 ps of the target. Those buffers and their nets are kept
+out of timing repair.
+
+At the top, each partition's ``core_clk`` and ``pcs_clk`` pins are hung the same way, ahead of the
+top's flops by the partition's own mean insertion, which the partition's abstract writes beside each
+timing view. The partition's flops then fall in line with the top's. The clock pins lie on the die's
+edge, so a trunk of BUFx16f, one every 60 um, runs from each pin toward its flops. The core clock's
+flops are split into two regions, the band with the strip above it and the channel beside the
+partition column. Each region has a root at its center and a tree of its own, and the region that
+arrives first gets buffers in front of its root until the two medians are within 12 ps.
 
 Floorplan
 ---------

@@ -309,41 +309,6 @@ proc clock_schedule_report {hung file_name} {
   return $worst
 }
 
-# Delay early leaves of a tree
-# The tree builder gives some leaves of a gated branch one buffer fewer than their neighbours. Each leaf
-# buffer whose flops arrive more than the tolerance ahead of the clock's mean flop arrival gets one
-# more buffer in front of it, and the rounds repeat until no leaf is that early. Pins are taken from
-# the timer's own objects, since the tree's names carry escaped brackets.
-proc clock_schedule_delay_early_leaves {clock_name tolerance_ps buffer_master rounds} {
-  set added 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
-    set mean [clock_schedule_mean_arrival $clock_name]
-    set early [dict create]
-    foreach pin [all_registers -clock_pins -clock $clock_name] {
-      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-      if {[get_property $pin arrival_max_rise] >= $mean - $tolerance_ps} continue
-      set net [get_nets -of_objects $pin]
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set leaf [get_cells -of_objects $driver]
-        if {[string match BUFx* [get_property $leaf ref_name]]} {
-          dict set early [get_full_name $leaf] $leaf
-        }
-      }
-    }
-    if {[dict size $early] == 0} break
-    dict for {leaf_name leaf} $early {
-      set input [get_pins -of_objects $leaf -filter "direction == input"]
-      set name clkdelay_${round}_[incr added]
-      insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects $input] -load_pins $input \
-        -buffer_name $name -net_name ${name}_net
-    }
-    detailed_placement
-    puts "clock_schedule: round $round delayed [dict size $early] leaves of $clock_name"
-  }
-  return $added
-}
-
 # Split a clock's flops into regions, each behind a root buffer at its center
 # Regions are horizontal bands given as {name low high} in microns. The first region's root stays on the
 # clock net, so that a trunk heads for it, and the others are left for the trunk's end. Returns a list of

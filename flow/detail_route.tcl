@@ -16,7 +16,8 @@ check_placement
 
 # Route in detail
 set_routing_layers -signal $route_layers -clock $route_layers
-detailed_route -output_drc $build/route_drc.rpt \
+# Write the markers every second pass, so that a run that does not converge shows where it stands.
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 2 \
   -droute_end_iter 64 -verbose 1
 puts "detail_route: done"
 

@@ -170,6 +170,18 @@ where the stage reached has none yet. The records named in the last column give 
      -
      - hung pins within 80 um of their taps settle; partition PCS clock pins 420 um from any PCS tap;
        hold repair stopped at 14,906 buffers; record "Top clock tree: insertion, skew and the clock pins"
+   * - P9
+     - llr_port
+     - detailed route (stopped)
+     - -50.6
+     - -327.0
+     - -76.3
+     - 0, then 1
+     - 13,935
+     -
+     - WNS, TNS and hold on global route parasitics; detailed route at 36,542 and then 13,935
+       violations after two passes, stopped in the third; record "Partition routing: congestion,
+       hold and the first detailed route"
    * - B1
      - llr_top
      - testbench

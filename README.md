@@ -16,34 +16,61 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and the flow of both levels
-through placement are in place. Clock trees, routing, GDS and a whole `signoff run` are not yet done,
-so the timing, power and layout targets below are open. The figures come from the runs recorded in
-[runs/](runs/runs.rst), on the commit named there.
+The design is **not signed off**, and no whole `signoff run` has been made at either level. The
+partition, `llr_port`, has its clock tree and a global route, and its first detailed route did not
+converge; the top, `llr_top`, is placed, and its clock tree does not yet close (see below). The
+figures come from the runs recorded in [runs/](runs/runs.rst), each named there with the commit of
+its flow. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+
+RTL freeze: the RTL is frozen at commit 1628d15, the last commit that changed `rtl/`. The runs of
+this release called for no RTL change. From here on, an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition WNS -1.8 ps, TNS -2.9 ps (run P7); top WNS +75.0 ps (run T5) | placement, ideal clocks, estimate |
-| Hold at SS and FF | not measured (no clock tree yet) | |
-| core_clk insertion delay at most 600 ps, skew at most 100 ps | not measured | |
-| Scheduled SRAM clock offsets at most 150 ps, within 20 ps | not measured (schedule in the plan) | |
-| Hold buffers under 8% of cell area (partition), 10% (top) | not measured | |
-| SLVT at most 28% of cells | partition 3.8% (P7), top 1.0% (T4) | placement, `make slvt-port slvt-top` |
-| Static IR drop at most 3% (1% partition, 2% top) | not measured | |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: WNS +0.1 ps after the tree (P8), -50.6 ps on global route parasitics (P9); top: WNS +63.2 ps on ideal clocks (T6) | flow reports, estimates |
+| Hold at SS and FF | partition: +6.5 ps after the tree (P8), -76.3 ps on global route parasitics (P9); top: not measured (no clock tree) | flow reports, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 394.2 ps and 87.5 ps at SS on placement parasitics after the tree; top: 688 ps and 106 ps in a trial of two regions | `make clock-tree` on an export of P8; top record |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 12 ps (P8); top: the hung pins did not settle (T8) | `cts_schedule.txt`, own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.58% after the tree (P8); top: not measured | `make hold-buffers-port` on the tree database |
+| SLVT at most 28% of cells | partition: 3.33% after the tree (P8); top 1.0% at placement (T4) | `make slvt-port slvt-top` |
+| Static IR drop at most 3% (1% partition, 2% top) | not measured | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
-| Partition about 25,000 cells, top about 16,000 | partition 51,662 (13,695 flops), top 28,047 (8,804 flops) | synthesis (b24ed19) |
+| Scan shift through every chain | passes: the partition's 9 chains on its tree netlist, the top's 44 on the placed top with that partition netlist | `make scan-port scan-top` |
+| Partition about 25,000 cells, top about 16,000 | partition 51,948 synthesized (13,695 flops), top 28,047 (8,804 flops) | synthesis, signoff size |
 
-The partition is about twice the planned size. It holds about 13,500 flops against the plan's 6,600:
-the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256-bit
+Measured outline of each level:
+
+| Level | Die (um) | Core (um) | Notes |
+|---|---|---|---|
+| `llr_port` | 128.034 x 128.250 | 125.874 x 126.090 | 53.9% starting utilization |
+| `llr_top` | 392.904 x 765.180 | | L shape: notch of 134.892 x 557.280 um at the upper right, 25.0% of the die |
+
+The partition is about twice the planned size. It holds about 13,700 flops against the plan's 6,600:
+the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256 bits
 wide. `GAP_TIMERS` is at its planned 16; the timers are a few hundred cells, so no value from 8 to 32
-brings the partition near 25,000. Its core is therefore 125 x 125 um, not 95 x 95 um, and the top's
-outline grew with it. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+brings the partition near 25,000. Its core is therefore 126 x 126 um, not 95 x 95 um, and the top's
+outline grew with it.
 
-The checks that have run (lock, design, bench, mutants at 26 of 30 and 17 of 20 control, and the
-early sign-off of both levels) pass, so `signoff/pending` holds no row yet. A whole `signoff run` has
-not been made; its misses will be listed there with their figures.
+The partition's clock tree puts its SRAM clock pins within 12 ps of their offsets. Global routing
+on M2 to M5 ends with one overflowing cell, but the first detailed route left 36,542 violations after
+its first pass and did not converge within this release; the record "Partition routing: congestion,
+hold and the first detailed route" has the figures. There is therefore no GDS yet, and the signoff
+checks that need a routed database (timing on extracted parasitics, layout, decks, power and IR) and
+the own checks on final netlists have not run. The checks that have run pass: lock, design, bench
+(12 runs), coverage (99.21% of lines, 98.69% of branches), mutants (29 of 30, and 19 of 20 in control
+logic) and size in this release's runs, and the early sign-off of both levels in CI at the last landing,
+so `signoff/pending` holds no row.
+
+The top's clock tree is the open problem. The clock pins lie on the die's edge, the flops spread over
+the L, and each partition's pins must lead the top's flops by the partition's own 305 ps of insertion.
+One tree from the pin gave 865 to 1,214 ps; trunks of buffers and a tree for each of two regions give
+582 to 688 ps in a trial, still over 600 ps, and the hung pins and the PCS scan ports stopped hold
+repair in run T8. The top is not routed, and no `signoff run` of the top has been made. The records
+"Top clock tree: insertion, skew and the clock pins" and "Partition clock tree: schedule, skew and hold
+buffers" give the figures and the next steps.
 
 ## Tools
 
@@ -60,11 +87,12 @@ The test command, which continuous integration runs through `.ci/run`, is:
     make ci
 
 It lints the RTL, runs the testbench of both levels through `signoff run --only lock,design,bench`
-(with mutants at the top), takes the partition through global placement and chain stitching, holds
-that database and the flow settings to the floorplan and scan rules (and shows the rule failing on
-its bad inputs), runs `signoff run --early` on the placed partition and the synthesized top, the
-four-state reset check and the reference model's tests. It takes about 25 minutes on the 15-core build
-machine, most of it in the partition's timing-driven global placement.
+(with mutants and coverage at the top), takes the partition through global placement and chain
+stitching, holds that database and the flow settings to the floorplan and scan rules, holds the
+partition's supply grid and macros to theirs (each check also shown failing on its bad inputs), runs
+`signoff run --early` on the placed partition and the synthesized top, the four-state reset check and
+the reference model's tests. It took about 22 minutes on the 15-core build machine at the last
+landing, most of it in the bench with mutants beside the partition's timing-driven global placement.
 
 | Command | What it does |
 |---|---|
@@ -75,10 +103,18 @@ machine, most of it in the partition's timing-driven global placement.
 | `make model` | Murphi models of the protocol and the scan pipeline (outside CI, about 5 minutes) |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement |
+| `make cts-port route-port final-port` | the partition's clock tree, routing and final database |
+| `make cts-top route-top final-top` | the same for the top |
+| `make gds-port gds-top` | GDS of each level, checked against its DEF (`gds-bad` shows the check failing) |
+| `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty at SS, TT and FF (written without the SDC's drivers), netlist, SPEF, SDC |
+| `make signoff` | every level from the RTL to GDS, its whole `signoff run`, then the own checks (hours) |
 | `make early` | `signoff --early` on the placed partition and the synthesized top |
 | `make xcheck` | four-state simulation: no control output unknown after each reset (`xcheck-bad` shows it failing) |
-| `make slvt-port slvt-top` | SLVT share of cells on a placed level |
-| `make hold-buffers-port hold-buffers-top` | hold-buffer area share; fails until a clock tree exists |
+| `make scan-port scan-top` | scan shift simulation through every chain of a level's final netlist (`scan-bad`) |
+| `make flat-timing clock-tree` | flat timing and the clock tree table in sta, across both levels, on signoff's netlists and parasitics (`timing-bad`) |
+| `make slvt-port slvt-top` | SLVT share of cells on a level's final database |
+| `make hold-buffers-port hold-buffers-top` | hold-buffer area share on a level's final database |
+| `make grid` | supply connectivity and macro legality (`grid-bad`) |
 | `make check-floorplan` | floorplan and scan rules on the placed partition, and on bad inputs |
 
 Build results go to `build/`, which may be a link to a cache folder.
