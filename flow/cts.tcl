@@ -32,7 +32,6 @@ set detached [clock_schedule_detach $plan]
 # layers.
 set_wire_rc -clock -layer M5
 set tree_args {}
-set region_roots {}
 if {[info exists clock_trunk_ports]} {
   # Split a clock's flops into regions, each with a root at its center
   foreach {clock regions} $clock_regions {
