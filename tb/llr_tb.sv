@@ -1514,11 +1514,7 @@ module llr_tb;
                      channel_stat[1].tx_beats - quiet_beats));
     end
     scoreboard.excuse(1, first_serial, offered(1) - 1);
-    @(negedge core_clk);
-    seq_restart[1] = 1'b1;
-    @(negedge core_clk);
-    seq_restart[1] = 1'b0;
-    epoch[1] = epoch[1] + 8'd1;
+    restart_numbering(1);
     reg_write(1, 8'd1, REG_CTRL, 32'd1);
     link_state(1, state);
     if (state != LINK_HOLDOFF) fail($sformatf("port 1: link state %0d after enable set, expected holdoff", state));
@@ -1560,11 +1556,7 @@ module llr_tb;
     if (replays_seen[1].size() != 0) fail("port 1: a replay left after enable was cleared");
     hold_acks(1, 1'b0);
     scoreboard.excuse(1, first_serial, offered(1) - 1);
-    @(negedge core_clk);
-    seq_restart[1] = 1'b1;
-    @(negedge core_clk);
-    seq_restart[1] = 1'b0;
-    epoch[1] = epoch[1] + 8'd1;
+    restart_numbering(1);
     wait_up(4'b0010, 10000);
     traffic(1, 1'b1, SIZE_MIXED, 0, 20);
 
@@ -1590,11 +1582,7 @@ module llr_tb;
     @(negedge core_clk);
     channel_ctrl[2].frames_off = 1'b0;
     reg_write(2, 8'd2, REG_CTRL, 32'd0);
-    @(negedge core_clk);
-    seq_restart[2] = 1'b1;
-    @(negedge core_clk);
-    seq_restart[2] = 1'b0;
-    epoch[2] = epoch[2] + 8'd1;
+    restart_numbering(2);
     reg_write(2, 8'd2, REG_CTRL, 32'd1);
     wait_up(4'b0100, 10000);
     excuse_reset_losses(2);
@@ -2380,15 +2368,20 @@ module llr_tb;
     cycles(2 * count + 4);
   endtask
 
-  // numbering of both sides from 0 again, by clearing and setting enable
-  task automatic restart_port(input int n);
-    reg_write(n, 8'(n), REG_INIT_HOLDOFF, 32'd200);
-    reg_write(n, 8'(n), REG_CTRL, 32'd0);
+  // restart the source's numbering at 0 and open a new scoreboard epoch
+  task automatic restart_numbering(input int n);
     @(negedge core_clk);
     seq_restart[n] = 1'b1;
     @(negedge core_clk);
     seq_restart[n] = 1'b0;
     epoch[n] = epoch[n] + 8'd1;
+  endtask
+
+  // numbering of both sides from 0 again, by clearing and setting enable
+  task automatic restart_port(input int n);
+    reg_write(n, 8'(n), REG_INIT_HOLDOFF, 32'd200);
+    reg_write(n, 8'(n), REG_CTRL, 32'd0);
+    restart_numbering(n);
     reg_write(n, 8'(n), REG_CTRL, 32'd1);
   endtask
 
