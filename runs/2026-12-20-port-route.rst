@@ -52,8 +52,14 @@ The second pass brought the count to 13,935 in 20 minutes::
    [INFO DRT-0199]   Number of violations = 13935.
    [INFO DRT-0195] Start 2nd optimization iteration.
 
-At that rate the router needs several more passes, about an hour or more, which this release did not
-give it: the run was stopped during its third pass, before it wrote a database or a DRC report. The
+The third pass, another 20 minutes, left 13,426::
+
+   [INFO DRT-0199]   Number of violations = 13426.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+
+A pass that removes 4% of the markers points at something systematic rather than at ordinary
+congestion, so the run was stopped at the start of its fourth pass, before it wrote a database or a
+DRC report. The
 markers' places and kinds are therefore not known yet. The stage now writes a DRC report every second
 pass (``-drc_report_iter_step 2``), so that the next run's congestion can be judged from where the
 markers lie.
@@ -63,5 +69,8 @@ Left open
 
 - Setup on global route parasitics, -50.6 ps, and hold, -76.3 ps: the extracted figures come after the
   detailed route, and hold misses go to the stage on the routed database (``flow/eco.tcl``).
-- The partition's routing congestion: 67% of the core is cells and macros after the tree, with 8,808
-  hold buffers, most of them on scan inputs between flops of different gated branches.
+- The partition's detailed route: 13,426 violations after three passes. Not diagnosed yet. The
+  candidates to judge from the next run's DRC report: the decaps placed before routing, which add M1
+  shapes beside the cell pins; M2, which carries the rails and is the only horizontal layer below M4
+  (46% used at global route); and the core's use, 67% cells and macros after the tree with 8,808 hold
+  buffers, most of them on scan inputs between flops of different gated branches.

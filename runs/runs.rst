@@ -177,11 +177,11 @@ where the stage reached has none yet. The records named in the last column give 
      - -327.0
      - -76.3
      - 0, then 1
-     - 13,935
+     - 13,426
      -
-     - WNS, TNS and hold on global route parasitics; detailed route at 36,542 and then 13,935
-       violations after two passes, stopped in the third; record "Partition routing: congestion,
-       hold and the first detailed route"
+     - WNS, TNS and hold on global route parasitics; detailed route at 36,542, 13,935 and 13,426
+       violations after three passes, stopped; record "Partition routing: congestion, hold and the
+       first detailed route"
    * - B1
      - llr_top
      - testbench

@@ -56,7 +56,7 @@ outline grew with it.
 
 The partition's clock tree puts its SRAM clock pins within 12 ps of their offsets. Global routing
 on M2 to M5 ends with one overflowing cell, but the first detailed route left 36,542 violations after
-its first pass and did not converge within this release; the record "Partition routing: congestion,
+its first pass and 13,426 after its third, and was stopped; the record "Partition routing: congestion,
 hold and the first detailed route" has the figures. There is therefore no GDS yet, and the signoff
 checks that need a routed database (timing on extracted parasitics, layout, decks, power and IR) and
 the own checks on final netlists have not run. The checks that have run pass: lock, design, bench
