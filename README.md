@@ -61,8 +61,9 @@ hold and the first detailed route" has the figures. There is therefore no GDS ye
 checks that need a routed database (timing on extracted parasitics, layout, decks, power and IR) and
 the own checks on final netlists have not run. The checks that have run pass: lock, design, bench
 (12 runs), coverage (99.21% of lines, 98.69% of branches), mutants (29 of 30, and 19 of 20 in control
-logic) and size in this release's runs, and the early sign-off of both levels in CI at the last landing,
-so `signoff/pending` holds no row.
+logic) and size in this release's runs, and the early sign-off of both levels in CI at the last landing.
+`signoff/pending` lists the two misses found so far under keys of the project's own: the partition's
+detailed route and the top's clock tree.
 
 The top's clock tree is the open problem. The clock pins lie on the die's edge, the flops spread over
 the L, and each partition's pins must lead the top's flops by the partition's own 305 ps of insertion.
