@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 # router sees the decaps. Each net whose pins changed or moved loses its wires, and the incremental
 # routes give it new ones.
 remove_fillers
+set_routing_layers -signal $route_layers -clock $route_layers
 global_route -start_incremental
 repair_timing -hold -hold_margin 0
 detailed_placement
@@ -66,10 +67,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental -allow_congestion
-set_routing_layers -signal $route_layers -clock $route_layers
 detailed_route -droute_end_iter 64 -verbose 1
 
 write_db $build/eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+level_figures eco
