@@ -456,13 +456,20 @@ arrival plus the buffer comes nearest the pin's target (the mean flop arrival pl
 moved to another tap until it lies within 8 ps of the target. Those buffers and their nets are kept
 out of timing repair.
 
-At the top, each partition's ``core_clk`` and ``pcs_clk`` pins are hung the same way, ahead of the
-top's flops by the partition's own mean insertion, which the partition's abstract writes beside each
-timing view. The partition's flops then fall in line with the top's. The clock pins lie on the die's
-edge, so a trunk of BUFx16f, one every 60 um, runs from each pin toward its flops. The core clock's
-flops are split into two regions, the band with the strip above it and the channel beside the
-partition column. Each region has a root at its center and a tree of its own, and the region that
-arrives first gets buffers in front of its root until the two medians are within 12 ps.
+At the top, the clock pins lie on the die's edge, so a trunk of BUFx16f, one every 60 um, runs from
+each pin toward its flops. The core clock's flops are split into two regions, the band with the strip
+above it and the channel beside the partition column. Each region has a root at its center and a tree
+of its own, and the region that arrives first gets buffers in front of its root until the two medians
+are within 12 ps.
+
+The partitions' clock pins and the banks' clock pins are not hung on those trees. Each partition's
+``core_clk`` pin lies on its upper edge and its ``pcs_clk`` pin on its lower edge, up to 660 um from
+the clock's port, beyond the reach of any tap, and the lower row of banks found only taps that arrive
+170 to 190 ps later than their offset. Each of these pins gets a trunk of its own instead: BUFx16f
+every 60 um from the port along its row, then along the channel beside the pin. Trunks that leave the
+port along the same row share their buffers up to where they part. The top's flops are delayed to the
+longest trunk's arrival plus the partition's own mean insertion, and every trunk that arrives earlier than its target (the mean flop arrival plus the pin's offset)
+gets BUFx2 stages in front of its last buffer. A partition's flops then fall in line with the top's.
 
 Floorplan
 ---------

@@ -76,6 +76,109 @@ proc clock_schedule_trunk {port_name master_name spacing} {
   return [get_full_name $net]
 }
 
+# Give each far clock pin a trunk of its own
+# A partition's or bank's clock pin can lie several hundred microns from its clock port, beyond any tap
+# of the flops' tree, or beside taps that arrive too late. A chain of buffers runs from the port along
+# its row to the instance's side that faces the pin's channel, then along that channel to the pin, and
+# drives the pin alone. Returns the detached pins left to hang, and the pins on trunks as
+# {instance pin offset clock last_buffer}.
+proc clock_schedule_pin_trunks {detached ports masters master_name spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set rest {}
+  set pinned {}
+  foreach pin $detached {
+    lassign $pin inst_name pin_name offset clock
+    set inst [$block findInst $inst_name]
+    if {[lsearch -exact $ports $clock] < 0 || [lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+      lappend rest $pin
+      continue
+    }
+
+    # Find the pin's edge and the point 4 or 5 um outside it
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set inst_box [$inst getBBox]
+    lassign [clock_schedule_pin_center $inst_name $pin_name] pin_x pin_y
+    set xt [expr {$pin_x / double($dbu)}]
+    set yt [expr {$pin_y / double($dbu)}]
+    if {$x0 * $dbu >= [$inst_box xMax]} {
+      set xc [expr {[$inst_box xMax] / double($dbu) + 4.0}]
+    } else {
+      set xc [expr {[$inst_box xMin] / double($dbu) - 4.0}]
+    }
+    if {$pin_y - [$inst_box yMin] < 1000} {
+      set yt [expr {$yt - 5.0}]
+    } elseif {[$inst_box yMax] - $pin_y < 1000} {
+      set yt [expr {$yt + 5.0}]
+    } elseif {$pin_x - [$inst_box xMin] < 1000} {
+      set xc [expr {[$inst_box xMin] / double($dbu) - 4.0}]
+      set xt $xc
+    } else {
+      set xc [expr {[$inst_box xMax] / double($dbu) + 4.0}]
+      set xt $xc
+    }
+    set corners [list [list $x0 $y0] [list $xc $y0] [list $xc $yt] [list $xt $yt]]
+
+    # Lay a stop every spacing microns along the path, the first at the port and the last by the pin
+    set stops [list [list $x0 $y0]]
+    set carried 0.0
+    for {set leg 0} {$leg < 3} {incr leg} {
+      lassign [lindex $corners $leg] xa ya
+      lassign [lindex $corners [expr {$leg + 1}]] xb yb
+      set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+      set at [expr {$spacing - $carried}]
+      while {$at < $length} {
+        lappend stops [list [expr {$xa + ($xb - $xa) * $at / $length}] [expr {$ya + ($yb - $ya) * $at / $length}]]
+        set at [expr {$at + $spacing}]
+      }
+      set carried [expr {$length - ($at - $spacing)}]
+    }
+    lappend stops [list $xt $yt]
+
+    # Drop the stops that no row covers, such as those above the column's top partition
+    set placeable [lrange $stops 0 0]
+    foreach stop [lrange $stops 1 end] {
+      if {[clock_schedule_on_row {*}$stop]} {
+        lappend placeable $stop
+      }
+    }
+    set stops $placeable
+
+    # Chain the buffers from the port's net to the pin
+    # Trunks that leave the port along the same row share their buffers up to where they part, so that
+    # the port drives one buffer.
+    set net [$block findNet $clock]
+    set index 0
+    set last_stop [expr {[llength $stops] - 1}]
+    foreach stop $stops {
+      lassign $stop x y
+      set key [format "%s %.1f %.1f" [$net getName] $x $y]
+      if {[info exists shared($key)] && $index < $last_stop} {
+        set net [$block findNet $shared($key)]
+        incr index
+        continue
+      }
+      set name clkpin_${clock}_${inst_name}_[incr index]
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      set shared($key) [$net getName]
+    }
+    [$inst findITerm $pin_name] connect $net
+    lappend pinned [list $inst_name $pin_name $offset $clock $name]
+    puts [format "clock_schedule: %s/%s on a trunk of %d buffers from %s" $inst_name $pin_name [llength $stops] $clock]
+  }
+  return [list $rest $pinned]
+}
+
 # Find the buffered nets of a clock tree
 # The walk goes through buffers only, so gated branches are never a tap, and stops at the scheduled
 # pins' own buffers, so that no scheduled pin hangs on another.
@@ -152,8 +255,9 @@ proc clock_schedule_net_center {net} {
 # Delay the flops' tree behind a scheduled pin that needs more lead than the tree gives
 # A partition's clock pin must lead the top's flops by the partition's own insertion. Where the flops'
 # tree is shorter than that plus one stage, buffers go in front of the tree's root, one a round, and the
-# clock port itself stays a tap for the leading pins. Returns the number of buffers added.
-proc clock_schedule_delay_roots {detached buffer_master stage_ps} {
+# clock port itself stays a tap for the leading pins. A pin on a trunk of its own needs the flops at its
+# trunk's arrival plus its lead, to within half a stage. Returns the number of buffers added.
+proc clock_schedule_delay_roots {detached buffer_master stage_ps {pinned {}}} {
   set block [ord::get_db_block]
   set added 0
   foreach pin $detached {
@@ -162,12 +266,25 @@ proc clock_schedule_delay_roots {detached buffer_master stage_ps} {
       set lead($clock) [expr {-$offset}]
     }
   }
+  estimate_parasitics -placement
+  foreach pin $pinned {
+    lassign $pin inst_name pin_name offset clock
+    set needed [expr {[clock_schedule_arrival $inst_name $pin_name] - $offset - 1.5 * $stage_ps}]
+    if {![info exists lead($clock)] || $needed > $lead($clock)} {
+      set lead($clock) $needed
+    }
+  }
   foreach clock [lsort [array names lead]] {
-    for {set round 0} {$round < 20} {incr round} {
+    for {set round 0} {$round < 40} {incr round} {
       estimate_parasitics -placement
       set mean [clock_schedule_mean_arrival $clock]
       if {$mean >= $lead($clock) + $stage_ps} break
-      set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets $clock] -filter "direction == input"] {
+        if {![string match clkpin_* [get_full_name $load]]} {
+          lappend loads $load
+        }
+      }
       set name clkroot_${clock}_$round
       insert_buffer -buffer_cell $buffer_master -net [get_nets $clock] -load_pins $loads \
         -buffer_name $name -net_name ${name}_net
@@ -176,6 +293,72 @@ proc clock_schedule_delay_roots {detached buffer_master stage_ps} {
     puts [format "clock_schedule: %s flops at %.1f ps for a lead of %.1f ps" $clock $mean $lead($clock)]
   }
   return $added
+}
+
+# Tell whether a point, in microns, lies on a row
+proc clock_schedule_on_row {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pad each pin on a trunk of its own to its target
+# The trunks differ in length, so a pin whose trunk arrives early gets buffers in front of its trunk's
+# last buffer. Each round measures every pin, adds or takes away the stages that its error calls for,
+# and legalizes, until every pin is within half a stage of the flops' mean plus its offset. Returns the
+# number of buffers left in place.
+proc clock_schedule_pad_pins {pinned buffer_master stage_ps} {
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach entry $pinned {
+      lassign $entry inst_name pin_name offset clock last
+      if {![info exists mean($clock)]} {
+        set mean($clock) [clock_schedule_mean_arrival $clock]
+      }
+      if {![info exists pads($last)]} {
+        set pads($last) {}
+      }
+      set error [expr {[clock_schedule_arrival $inst_name $pin_name] - $mean($clock) - $offset}]
+      set count [expr {round(-$error / $stage_ps)}]
+      for {set step 0} {$step < $count} {incr step} {
+        set input [get_pins $last/A]
+        set name clkpad_${last}_[incr added]
+        insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects $input] -load_pins $input \
+          -buffer_name $name -net_name ${name}_net
+        # Note the new buffer's own name, since insert_buffer appends a number to the one given
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $last/A]] -filter "direction == output"]
+        lappend pads($last) [get_full_name [get_cells -of_objects $driver]]
+        incr changed
+      }
+      # Name the pad exactly, since remove_buffers with no match takes every buffer out
+      for {set step 0} {$step > $count && [llength $pads($last)] > 0} {incr step -1} {
+        set pad [get_cells -quiet [lindex $pads($last) end]]
+        if {[llength $pad] != 1} {
+          error "clock_schedule: pad [lindex $pads($last) end] not found"
+        }
+        remove_buffers $pad
+        set pads($last) [lrange $pads($last) 0 end-1]
+        incr changed
+      }
+    }
+    array unset mean
+    puts "clock_schedule: round $round of the trunks' pads, $changed stages added or taken away"
+    if {$changed == 0} break
+    detailed_placement
+  }
+  set kept 0
+  foreach last [array names pads] {
+    incr kept [llength $pads($last)]
+  }
+  return $kept
 }
 
 # List the taps of a tree: each buffered net with its driver's arrival and its center

@@ -32,6 +32,7 @@ set detached [clock_schedule_detach $plan]
 # layers.
 set_wire_rc -clock -layer M5
 set tree_args {}
+set pinned {}
 if {[info exists clock_trunk_ports]} {
   # Split a clock's flops into regions, each with a root at its center
   foreach {clock regions} $clock_regions {
@@ -54,6 +55,12 @@ if {[info exists clock_trunk_ports]} {
       lappend roots [lindex $region 2]
     }
   }
+
+  # Give the far partition clock pins trunks of their own
+  if {[info exists clock_pin_trunk_ports]} {
+    lassign [clock_schedule_pin_trunks $detached $clock_pin_trunk_ports $clock_pin_trunk_masters \
+      $clock_trunk_buffer $clock_trunk_spacing] detached pinned
+  }
   detailed_placement
   set tree_args [list -clk_nets $roots -distance_between_buffers $cts_buffer_distance]
 }
@@ -75,8 +82,9 @@ report_clock_latency > $build/cts_latency_tree.txt
 puts "cts: trees built"
 
 # Lengthen a tree that is shorter than the lead of its scheduled pins
-clock_schedule_delay_roots $detached $clock_schedule_root_buffer $clock_schedule_stage_ps
+clock_schedule_delay_roots $detached $clock_schedule_root_buffer $clock_schedule_stage_ps $pinned
 detailed_placement
+clock_schedule_pad_pins $pinned $clock_schedule_root_buffer $clock_schedule_stage_ps
 
 # Hang the scheduled pins at their offsets
 set hung [clock_schedule_attach $detached $clock_schedule_buffer $clock_schedule_stage_ps $clock_schedule_wire_ps_per_um]
@@ -90,6 +98,12 @@ foreach entry $hung {
   set_dont_touch [get_nets [lindex $entry 4]_net]
   set_dont_touch [get_cells [lindex $entry 4]]
 }
+foreach buffer [get_cells -quiet {clkpin_* clkpad_*}] {
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+set hung [concat $hung $pinned]
+clock_schedule_report $hung $build/cts_schedule_tree.txt
 
 # Repair setup, then hold at both corners
 # The port delays now count from the mean clock arrival at the flops.

@@ -147,13 +147,82 @@ hang falls back to an unbuffered wire of about 420 um, and the partition's PCS f
 clock about a nanosecond late. The hang needs its own trunk toward a far pin, and the PCS stage flops'
 tree must then be delayed to the partition's lead plus that trunk.
 
+Trunks to the far pins (T10 to T13)
+-----------------------------------
+
+Run T10 gave each partition's ``pcs_clk`` pin a trunk of its own (BUFx16f every 60 um from the port
+along the notch's lower edge, up the column's right side and along the channel below the partition),
+and delayed the PCS stage flops' tree to that trunk plus the partition's 115.7 ps. The PCS clocks then
+lined up, and the worst endpoints moved to the core clock::
+
+   setup: 2794 endpoints, worst -758.4 ps at g_port[0].u_write_link.middle_data[175]
+   hold:  4979 endpoints, worst -765.6 ps at u_port0/sw_tx_tdata[228]
+   [INFO RSZ-0032] Inserted 14910 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Both are paths between the top and partition 0, whose ``core_clk`` pin on its upper edge lies 630 um
+from the core clock port, beyond any tap as well. T11 stopped at once: the core clock's trunks also
+took the banks' pins, and two trunks' buffers got one name. In T12 the partitions' ``core_clk`` pins
+got trunks too, and the shorter trunks were padded to the longest with BUFx2 stages::
+
+   u_port0/core_clk on a trunk of 12 buffers from core_clk
+   clock_schedule: core_clk flops at 798.0 ps for a lead of 766.9 ps
+   setup: 16 endpoints, worst -26.4 ps; after repair -13.9 ps at u_port2/sw_rx_tready
+   hold:  2850 endpoints, worst -102.0 ps; after repair -56.8 ps, 4,265 hold buffers
+
+The partition pins came within 17 ps of their targets. The banks of the lower row, hung on the band's
+tree, did not: the taps within reach of their clock pins arrived 166 to 189 ps after their target (the
+mean flop arrival less 100 ps). T13 gives the banks trunks as well, shared from the port along the row
+between the band and the column, and pads each trunk near its end, one pin after the other. Each pin
+came within 8 ps of its target as it was padded, but the later pads and their legalization moved the
+first ones by up to 36 ps. In T14 each round measures every pin, adds or takes away the stages that
+its error calls for, and legalizes; the pads settled in three rounds::
+
+   clock_schedule: round 0 of the trunks' pads, 365 stages added or taken away
+   clock_schedule: round 1 of the trunks' pads, 5 stages added or taken away
+   clock_schedule: round 2 of the trunks' pads, 0 stages added or taken away
+
+.. list-table:: T14 at SS on placement parasitics, after repair (estimates)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Scheduled pins (16 banks at -100 ps, 8 partition pins)
+     - all within 10 ps of target (bank worst -9.3 ps, partition pin worst +9.0 ps)
+   * - Mean flop arrival, ``core_clk``
+     - 784.9 ps
+   * - Latest ``core_clk`` flop
+     - 851.0 ps
+   * - Setup after repair
+     - -2.2 ps, one endpoint (``u_port1/sw_rx_tready``)
+   * - Hold after repair
+     - -69.2 ps at ``u_port0/sw_rx_tready``, 5,471 hold buffers
+   * - Slew
+     - 436 pins over 200 ps, worst on the ``test_mode`` net (4.9 ns) and the ``pcs1_ctl_tx_data``
+       outputs (up to 398 ps)
+
+The hold misses left are the switch side's ``sw{n}_rx_tready`` inputs, which go straight from the
+left edge into the partitions. Their setup is within a few ps as well, so the hold repair has no room.
+At the fast corner the partition pins arrive later against the top's flops than at the slow one,
+since the trunks are mostly wire and the trees mostly cells, and the window between the partition's
+setup and hold arcs closes. The slew misses come from nets that repair did not buffer: ``test_mode``,
+held by case analysis in the functional mode, and the PCS words of port 1, whose PCS stage flops were
+placed by partition 1, 240 um from the notch's edge.
+
+The price is insertion. The trunk to partition 0's ``core_clk`` pin takes about 490 ps at SS, and the
+partition adds 305 ps, so the top's flops are delayed to about 785 ps, against the specification's
+600 ps. The trunk's length follows from where the core clock port sits, at the band's upper edge
+(y = 198 um), 560 um below partition 0's upper edge. A port in the channel between partitions 1 and 2
+would bring the farthest partition pin within about 340 um and the band's root within about 470 um,
+which puts the partitions near 560 ps and leaves the band's tree, near 620 ps by the T9 figures, as
+the limit. That is an estimate from the trunk's 41 ps a stage, not a run.
+
 Where this leaves the top
 -------------------------
 
-The top's flops lie in three regions: the band between the store banks, the strip above the band, and
-the channel beside the partition column, which carries the store link stages up to partition 0,
-about 550 um from the band. One H-tree over the whole L puts eleven levels in every path, and the
-partitions need about 305 ps of lead on top of that. The next tree is built per region: a trunk of
-buffers to the middle of each region, a tree below each, and the regions' roots hung on the trunk at
-targets that line their flops up, with the partition pins and banks taken from the same trunk. The top
-is not routed in this session.
+The top's tree now completes with its schedule met and hold repaired to a few ports, at the cost of
+785 ps of mean insertion against the specification's 600 ps. Three attempts with different structure
+missed that figure: one tree from the port (865 to 1,214 ps), a trunk with two regions (582 to 688 ps,
+without the partitions' lead), and trunks to each far pin (785 ps mean, 851 ps latest). The next
+attempt moves the core clock port into the channel between partitions 1 and 2, and routes the trunks
+on M6 and M7, which are wider than M5. The top is not routed in this session.

@@ -212,3 +212,60 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      - 7fe82d9: 12 of 12 runs, mutants 26 of 30 over all modules and 17 of 20 in control logic
+   * - P10
+     - llr_port
+     - detailed route (stopped)
+     -
+     -
+     -
+     -
+     - 13,426
+     -
+     - P9's global route routed again with DRC reports: same counts, 11,144 at 70% of the fourth
+       pass; 7,158 markers in the right edge's two corners; record "Partition routing: congestion,
+       hold and the first detailed route"
+   * - P11
+     - llr_port
+     - global route (stopped)
+     - -0.4
+     - -0.7
+     - +5.8
+     - 15
+     -
+     - 9,023
+     - placement driven by routability too: the upper right corner still overflows (M2 12, M4 3), and
+       the incremental route after repair stops (GRT-0232); 9,143 hold buffers after the tree
+   * - T10
+     - llr_top
+     - clock tree (stopped)
+     - -758.4
+     -
+     - -765.6
+     -
+     -
+     -
+     - PCS clock pins of the partitions on trunks of their own; core clock pins of the partitions
+       still unbuffered; hold repair stopped at 14,910 buffers; record "Top clock tree: insertion, skew
+       and the clock pins"
+   * - T12
+     - llr_top
+     - clock tree
+     - -13.9
+     - -33.7
+     - -56.8
+     -
+     -
+     -
+     - every partition clock pin on a trunk; lower row of banks 166 to 189 ps late; 4,265 hold
+       buffers
+   * - T14
+     - llr_top
+     - clock tree
+     - -2.2
+     - -2.2
+     - -69.2
+     -
+     -
+     -
+     - banks on trunks too, pads settled by rounds: every scheduled pin within 10 ps; core clock
+       insertion 785 ps mean, 851 ps latest; 5,471 hold buffers; 436 slew misses

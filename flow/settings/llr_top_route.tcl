@@ -34,6 +34,17 @@ set clock_trunk_ports {core_clk pcs_clk0 pcs_clk1 pcs_clk2 pcs_clk3}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_spacing 60
 
+# Clock pin trunks
+# The partitions' clock pins lie beyond reach of the top's trees: each PCS clock pin at the left of its
+# partition's lower edge, up to 660 um from its port on the notch's lower edge, and each core clock pin
+# on its partition's upper edge, up to 630 um from the core clock port. Each pin gets a trunk of its own
+# around the column and along the channel beside the pin, and the top's flops are delayed to the longest
+# trunk's arrival plus the partition's insertion. The banks in the lower row then found only taps 170
+# to 190 ps later than their offset within reach, so the banks get trunks of their own too. Every
+# trunk that arrives early is padded to its target near its end.
+set clock_pin_trunk_ports {core_clk pcs_clk0 pcs_clk1 pcs_clk2 pcs_clk3}
+set clock_pin_trunk_masters {llr_port fakeram7_256x256}
+
 # Clock regions
 # The core clock's flops lie in the band with the strip above it, and in the channel beside the column,
 # whose store link stages span 435 um of height. Each region gets a root at its center and a tree of its
