@@ -64,6 +64,78 @@ markers' places and kinds are therefore not known yet. The stage now writes a DR
 pass (``-drc_report_iter_step 2``), so that the next run's congestion can be judged from where the
 markers lie.
 
+Where the markers lie (P10)
+---------------------------
+
+Run P10 routed the same global route again, with a DRC report every second pass. The first three
+passes repeated P9's counts exactly (36,542, 13,935 and 13,426), and the fourth stood at 11,144 at
+70% when it was stopped. The report written after the third pass places the markers:
+
+.. list-table:: Markers a 16 um square, right half of the partition, top row at the top
+   :header-rows: 1
+
+   * - y (um)
+     - x 64 to 80
+     - x 80 to 96
+     - x 96 to 112
+     - x 112 to 128
+   * - 112 to 128
+     - 5
+     - 18
+     - 84
+     - 5,572
+   * - 96 to 112
+     - 68
+     - 26
+     - 68
+     - 1,073
+   * - 48 to 64
+     - 226
+     - 655
+     - 591
+     - 92
+   * - 0 to 16
+     - 23
+     - 0
+     - 6
+     - 1,586
+
+Two corners of the right edge hold 7,158 of the 13,426 markers, 95% of them between signal nets
+(end-of-line keep-out, shorts and spacing on M2 to M5). The nets named most are ``mac_rx_tdata`` and
+the receive tracker's first pipeline stages. The 256 ``mac_rx_tdata`` pins enter on M4 between
+y = 93 and 126 um, and the 256 ``st_rd_data`` pins between y = 4 and 39 um, each about one pin every
+2.7 tracks. Global placement, driven by timing alone, had packed the cells in front of them::
+
+   (112,112)-(128,128) cells 1583 area 194.9 density 0.76
+   (116,112)-(124,124) cells 696 area 83.3 density 0.87
+   (112,0)-(128,16)    cells 1350 area 192.5 density 0.75
+   (40,40)-(72,72)     cells 4466 area 653.7 density 0.64
+
+The global route had flagged the same square as its only congestion (capacity 11, usage 13 on
+horizontal edges near x = 122, y = 120 um), but with a tenth of the tracks reserved it showed one
+overflowing cell. The cause is local crowding at the pin-dense corners, and not the decaps (35 markers
+on M1) or the supply rails (599 markers touch VDD or VSS).
+
+Global placement was then driven by routability as well as timing (run P11). That alone did not clear
+the upper corner: the global route overflowed there on 15 edges (12 on M2), and the incremental route
+after setup repair stopped::
+
+   M2   403302   184971   45.86%   3 / 0 / 12
+   M4   457629   209261   45.73%   1 / 0 / 3
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The corners now get placement blockages, 11 um wide and 15 um tall, which end at the row ends' fixed
+cells (x = 115.95 to 124.04 um), so that the pins' wires have the corner's tracks to themselves. The
+first try (P12) ran the blockages over the row ends' cells and stopped in legalization (DPL-0004, 141
+cells). Run P13 placed and routed globally with no overflow before or after repair::
+
+   M2   403314   199360   49.43%   0 / 0 / 0
+   M4   457629   202817   44.32%   0 / 0 / 0
+   grt: wns_ps -37.9, tns_ps -224.6, hold_ps -65.1
+
+against WNS -50.6 ps and hold -76.3 ps in P9. Placement took 649 s and gave WNS -2.6 ps; the tree
+gave WNS +0.1 ps and hold +5.0 ps on placement parasitics.
+
 Left open
 ---------
 

@@ -24,8 +24,31 @@ foreach {pin latency} $latency_plan {
 # passes, it took two thirds of their time.
 set_dont_touch [get_nets scan_en]
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $place_density
+# Keep cells out of the right edge's corners
+# The 256-bit MAC receive and store read buses end at the right edge's upper and lower corners on M4,
+# and the configuration response pins on the upper edge meet them there. Packed to 76 to 87%, the
+# corners held 7,158 of the first detailed route's 13,426 markers, and placed by routability as well,
+# the upper one still overflowed in global route (x = 120 to 123 um, y = 120 to 128 um).
+# Each blockage ends at the row ends' fixed cells, which must stay clear of it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign $corner_blockage_um width height
+set x_low [expr {[$core xMax] - round($width * $dbu)}]
+set x_high [$core xMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box xMax] > $x_low && [$box xMin] < $x_high} {
+    set x_high [$box xMin]
+  }
+}
+odb::dbBlockage_create $block $x_low [expr {[$core yMax] - round($height * $dbu)}] $x_high [$core yMax]
+odb::dbBlockage_create $block $x_low [$core yMin] $x_high [expr {[$core yMin] + round($height * $dbu)}]
+puts [format "global_place: corner blockages from x = %.3f to %.3f um" [expr {$x_low / double($dbu)}] \
+  [expr {$x_high / double($dbu)}]]
+
+# Place globally, driven by timing and routability
+global_placement -timing_driven -routability_driven -density $place_density
 puts "global_place: done"
 
 write_db $build/gpl.odb

@@ -78,3 +78,6 @@ set latency_plan {
   fakeregfile_64x64/wclk 0
 }
 set place_setup_margin 0
+
+# Placement blockages in the right edge's two corners, width and height in um
+set corner_blockage_um {11 15}
