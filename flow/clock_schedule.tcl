@@ -109,11 +109,11 @@ proc clock_schedule_pin_trunks {detached ports masters master_name spacing} {
     } else {
       set xc [expr {[$inst_box xMin] / double($dbu) - 4.0}]
     }
-    if {$pin_y - [$inst_box yMin] < 1000} {
+    if {$pin_y - [$inst_box yMin] < $dbu} {
       set yt [expr {$yt - 5.0}]
-    } elseif {[$inst_box yMax] - $pin_y < 1000} {
+    } elseif {[$inst_box yMax] - $pin_y < $dbu} {
       set yt [expr {$yt + 5.0}]
-    } elseif {$pin_x - [$inst_box xMin] < 1000} {
+    } elseif {$pin_x - [$inst_box xMin] < $dbu} {
       set xc [expr {[$inst_box xMin] / double($dbu) - 4.0}]
       set xt $xc
     } else {

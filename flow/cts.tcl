@@ -56,7 +56,7 @@ if {[info exists clock_trunk_ports]} {
     }
   }
 
-  # Give the far partition clock pins trunks of their own
+  # Give the far partition and bank clock pins trunks of their own
   if {[info exists clock_pin_trunk_ports]} {
     lassign [clock_schedule_pin_trunks $detached $clock_pin_trunk_ports $clock_pin_trunk_masters \
       $clock_trunk_buffer $clock_trunk_spacing] detached pinned

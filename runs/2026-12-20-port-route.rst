@@ -104,7 +104,7 @@ Two corners of the right edge hold 7,158 of the 13,426 markers, 95% of them betw
 (end-of-line keep-out, shorts and spacing on M2 to M5). The nets named most are ``mac_rx_tdata`` and
 the receive tracker's first pipeline stages. The 256 ``mac_rx_tdata`` pins enter on M4 between
 y = 93 and 126 um, and the 256 ``st_rd_data`` pins between y = 4 and 39 um, each about one pin every
-2.7 tracks. Global placement, driven by timing alone, had packed the cells in front of them::
+2.7 to 2.9 tracks. Global placement, driven by timing alone, had packed the cells in front of them::
 
    (112,112)-(128,128) cells 1583 area 194.9 density 0.76
    (116,112)-(124,124) cells 696 area 83.3 density 0.87
@@ -136,13 +136,118 @@ cells). Run P13 placed and routed globally with no overflow before or after repa
 against WNS -50.6 ps and hold -76.3 ps in P9. Placement took 649 s and gave WNS -2.6 ps; the tree
 gave WNS +0.1 ps and hold +5.0 ps on placement parasitics.
 
+.. figure:: llr_port_place.png
+   :width: 400
+
+   The partition placed in run P13 (``make build/llr_port/place.png``, reduced to 64 colors). The
+   macros are light green, the pins red and green on the edges, and the corner blockages are the dark
+   squares at the right edge's two ends.
+
+Detailed route of P13
+---------------------
+
+The detailed route of P13 ran on twelve threads (pin access about 10 minutes, peak 23.9 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - P13 violations
+     - P10 violations
+     - P13 minutes
+   * - 1
+     - 36,077
+     - 36,542
+     - 21
+   * - 2
+     - 11,301
+     - 13,935
+     - 22
+   * - 3
+     - 9,571
+     - 13,426
+     - 15
+   * - 4
+     - 3,086
+     - stopped at 11,144 (70%)
+     - 12
+   * - 5
+     - 2,125
+     -
+     - 6
+   * - 6
+     - 1,741
+     -
+     - 5
+   * - 7
+     - 1,438
+     -
+     - 5
+   * - 8
+     - 1,256
+     -
+     - 4
+   * - 9
+     - 1,165
+     -
+     - 5
+
+The fourth pass, which rips up more than the first three, brought the large drop; P9 and P10 had been
+stopped at the start of it, so their verdict that the route did not converge was premature. P13 was
+stopped in its tenth pass at the end of the session, without a database. The report after the third
+pass has the upper corner square at 827 markers (5,572 in P10) and the lower one at 199 (1,586), and
+the right edge as a whole holds most of the rest:
+
+.. list-table:: Markers a 16 um square after the third pass, right half, top row at the top
+   :header-rows: 1
+
+   * - y (um)
+     - x 64 to 80
+     - x 80 to 96
+     - x 96 to 112
+     - x 112 to 128
+   * - 112 to 128
+     - 0
+     - 2
+     - 974
+     - 827
+   * - 96 to 112
+     - 119
+     - 48
+     - 152
+     - 1,035
+   * - 64 to 80
+     - 139
+     - 384
+     - 485
+     - 27
+   * - 48 to 64
+     - 491
+     - 826
+     - 721
+     - 140
+   * - 0 to 16
+     - 38
+     - 0
+     - 59
+     - 199
+
+Most markers are end-of-line keep-outs and shorts on M2 and M4 (4,619 and 1,775 in all), and 493 of
+the 9,571 touch a supply net. The whole right edge carries 887 pins on M4 (the ``st_`` link,
+``mac_tx`` and ``mac_rx``), one every 2.7 to 2.9 tracks, so every pin's escape runs on M4 and M2
+through the same band. The plan splits that edge between M2 and M4.
+
+The next run lets the same detailed route run to its end, at 7 to 20% fewer markers a pass by then.
+Alternate pins of the right edge on M2, and more of M2 and M3 reserved in global routing than the
+tenth used so far, would shorten it; they change the partition's pins and so the top as well.
+
 Left open
 ---------
 
-- Setup on global route parasitics, -50.6 ps, and hold, -76.3 ps: the extracted figures come after the
-  detailed route, and hold misses go to the stage on the routed database (``flow/eco.tcl``).
-- The partition's detailed route: 13,426 violations after three passes. Not diagnosed yet. The
-  candidates to judge from the next run's DRC report: the decaps placed before routing, which add M1
-  shapes beside the cell pins; M2, which carries the rails and is the only horizontal layer below M4
-  (46% used at global route); and the core's use, 67% cells and macros after the tree with 8,808 hold
-  buffers, most of them on scan inputs between flops of different gated branches.
+- Setup on global route parasitics, -37.9 ps, and hold, -65.1 ps (P13): the extracted figures come
+  after the detailed route, and hold misses go to the stage on the routed database (``flow/eco.tcl``),
+  which has not run.
+- The partition's detailed route: 1,165 violations after nine passes of P13, falling by 7 to 20% a
+  pass, stopped at the end of the session without a routed database.
+- The middle of the right half (x = 64 to 112 um, y = 48 to 80 um) holds 2,000 markers, between the
+  index macros and the MAC transmit pins. Not diagnosed beyond the count.

@@ -225,4 +225,15 @@ The top's tree now completes with its schedule met and hold repaired to a few po
 missed that figure: one tree from the port (865 to 1,214 ps), a trunk with two regions (582 to 688 ps,
 without the partitions' lead), and trunks to each far pin (785 ps mean, 851 ps latest). The next
 attempt moves the core clock port into the channel between partitions 1 and 2, and routes the trunks
-on M6 and M7, which are wider than M5. The top is not routed in this session.
+on M6 and M7, which are wider than M5. A global route of T14's database (run T15, M2 to M7, a tenth of the tracks reserved) ended with 291
+overflowing edges, almost all at the right edges of partitions 1 to 3 (x = 135 to 138 um,
+y = 300 to 500 um), where their MAC and store link pins stand about 2.7 M4 tracks apart::
+
+   Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M2       3699904   626466     16.93%       3 / 0 / 40
+   M4       3448801   738228     21.41%       4 / 0 / 50
+   M6       4349930   196969      4.53%       5 / 0 / 197
+   Total   25685170  3685837     14.35%      12 / 3 / 291
+
+The gcells along that edge lie mostly under the partitions' obstructions, so their capacity is one to
+three tracks. The top has not been routed in detail.

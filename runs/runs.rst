@@ -269,3 +269,37 @@ where the stage reached has none yet. The records named in the last column give 
      -
      - banks on trunks too, pads settled by rounds: every scheduled pin within 10 ps; core clock
        insertion 785 ps mean, 851 ps latest; 5,471 hold buffers; 436 slew misses
+   * - P12
+     - llr_port
+     - placement (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - corner blockages over the row ends' fixed cells: legalization check failed (DPL-0004, 141 cells)
+   * - P13
+     - llr_port
+     - detailed route (stopped)
+     - -37.9
+     - -224.6
+     - -65.1
+     - 0
+     - 1,165
+     - 9,023
+     - routability-driven placement and corner blockages; no overflow before or after repair; WNS,
+       TNS and hold on global route parasitics; detailed route at 36,077, 11,301, 9,571, then 3,086
+       down to 1,165 after nine passes, stopped; record "Partition routing: congestion, hold and the
+       first detailed route"
+   * - T15
+     - llr_top
+     - global route
+     -
+     -
+     -
+     - 291
+     -
+     -
+     - T14's tree; overflow at the right edges of partitions 1 to 3, 197 edges on M6; record "Top
+       clock tree: insertion, skew and the clock pins"

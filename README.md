@@ -17,10 +17,11 @@ both levels, the model checking and the design review.
 ## Status
 
 The design is **not signed off**, and no whole `signoff run` has been made at either level. The
-partition, `llr_port`, has its clock tree and a global route, and its first detailed route did not
-converge; the top, `llr_top`, is placed, and its clock tree does not yet close (see below). The
-figures come from the runs recorded in [runs/](runs/runs.rst), each named there with the commit of
-its flow. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+partition, `llr_port`, is placed, has its clock tree and a global route without overflow, and its
+detailed route converges but has not ended (see below). The top, `llr_top`, has a clock tree that meets its schedule and a
+first global route, and its insertion delay is over the target. The figures come from the runs
+recorded in [runs/](runs/runs.rst), each named there with the commit of its flow. Figures that rest
+on the SRAMs' typical-only Liberty are estimates.
 
 RTL freeze: the RTL is frozen at commit 1628d15, the last commit that changed `rtl/`. The runs of
 this release called for no RTL change. From here on, an RTL change needs a reason from a report, a
@@ -28,11 +29,11 @@ review finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: WNS +0.1 ps after the tree (P8), -50.6 ps on global route parasitics (P9); top: WNS +63.2 ps on ideal clocks (T6) | flow reports, estimates |
-| Hold at SS and FF | partition: +6.5 ps after the tree (P8), -76.3 ps on global route parasitics (P9); top: not measured (no clock tree) | flow reports, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 394.2 ps and 87.5 ps at SS on placement parasitics after the tree; top: 688 ps and 106 ps in a trial of two regions | `make clock-tree` on an export of P8; top record |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 12 ps (P8); top: the hung pins did not settle (T8) | `cts_schedule.txt`, own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.58% after the tree (P8); top: not measured | `make hold-buffers-port` on the tree database |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: WNS +0.1 ps after the tree, -37.9 ps on global route parasitics (P13); top: -2.2 ps after the tree on placement parasitics (T14) | flow reports, estimates |
+| Hold at SS and FF | partition: +5.0 ps after the tree, -65.1 ps on global route parasitics (P13); top: -69.2 ps after the tree's repair (T14), at the `sw{n}_rx_tready` inputs | flow reports, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 394.2 ps and 87.5 ps at SS on placement parasitics after the tree (P8); top: 785 ps mean and 851 ps latest at SS (T14), skew not yet measured by the own check | `make clock-tree` on an export of P8; `cts_schedule.txt` and `cts_latency.txt` of T14 |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 9.2 ps (P13); top: banks within 9.3 ps, partition clock pins within 9.0 ps (T14) | `cts_schedule.txt`, own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.58% after the tree (P8), 8,794 buffers in P13 (share not measured); top: 5,471 buffers in T14 (share not measured) | `make hold-buffers-port` on the tree database of P8 |
 | SLVT at most 28% of cells | partition: 3.33% after the tree (P8); top 1.0% at placement (T4) | `make slvt-port slvt-top` |
 | Static IR drop at most 3% (1% partition, 2% top) | not measured | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
@@ -54,10 +55,13 @@ wide. `GAP_TIMERS` is at its planned 16; the timers are a few hundred cells, so 
 brings the partition near 25,000. Its core is therefore 126 x 126 um, not 95 x 95 um, and the top's
 outline grew with it.
 
-The partition's clock tree puts its SRAM clock pins within 12 ps of their offsets. Global routing
-on M2 to M5 ends with one overflowing cell, but the first detailed route left 36,542 violations after
-its first pass and 13,426 after its third, and was stopped; the record "Partition routing: congestion,
-hold and the first detailed route" has the figures. There is therefore no GDS yet, and the signoff
+The partition's clock tree puts its SRAM clock pins within 10 ps of their offsets. Its first detailed
+route (P9, P10) left 13,426 violations after three passes, more than half of them in the two corners
+of the right edge where the 256-bit MAC receive and store read buses enter. Placement is now driven by
+routability as well as timing and keeps cells out of those corners, and the global route on M2 to M5
+has no overflow (P13). The detailed route of P13 converges slowly: 9,571 violations after its third
+pass and 1,165 after its ninth, when it was stopped before it ended. The record "Partition routing:
+congestion, hold and the first detailed route" has the figures and the next step. There is therefore no GDS yet, and the signoff
 checks that need a routed database (timing on extracted parasitics, layout, decks, power and IR) and
 the own checks on final netlists have not run. The checks that have run pass: lock, design, bench
 (12 runs), coverage (99.21% of lines, 98.69% of branches), mutants (29 of 30, and 19 of 20 in control
@@ -65,13 +69,15 @@ logic) and size in this release's runs, and the early sign-off of both levels in
 `signoff/pending` lists the two misses found so far under keys of the project's own: the partition's
 detailed route and the top's clock tree.
 
-The top's clock tree is the open problem. The clock pins lie on the die's edge, the flops spread over
-the L, and each partition's pins must lead the top's flops by the partition's own 305 ps of insertion.
-One tree from the pin gave 865 to 1,214 ps; trunks of buffers and a tree for each of two regions give
-582 to 688 ps in a trial, still over 600 ps, and the hung pins and the PCS scan ports stopped hold
-repair in run T8. The top is not routed, and no `signoff run` of the top has been made. The records
-"Top clock tree: insertion, skew and the clock pins" and "Partition clock tree: schedule, skew and hold
-buffers" give the figures and the next steps.
+The top's clock tree completes with its schedule met: every bank and partition clock pin within 10 ps
+of its target, setup -2.2 ps and hold -69.2 ps after repair (T14, placement parasitics). Each
+partition's clock pins and each bank's get a trunk of buffers of their own from the port, because they
+lie beyond reach of the flops' trees. Its insertion delay is over the target: 785 ps mean and 851 ps
+latest, since the trunk to partition 0's clock pin takes about 490 ps from the core clock port at the
+band's edge, and the partition adds 305 ps. A first global route of the top overflows at the
+partitions' right edges (T15). The top is not routed in detail, and no `signoff run` of the top has
+been made. The record "Top clock tree: insertion, skew and the clock pins" gives the figures and the
+next steps.
 
 ## Tools
 
@@ -92,8 +98,9 @@ It lints the RTL, runs the testbench of both levels through `signoff run --only 
 stitching, holds that database and the flow settings to the floorplan and scan rules, holds the
 partition's supply grid and macros to theirs (each check also shown failing on its bad inputs), runs
 `signoff run --early` on the placed partition and the synthesized top, the four-state reset check and
-the reference model's tests. It took about 22 minutes on the 15-core build machine at the last
-landing, most of it in the bench with mutants beside the partition's timing-driven global placement.
+the reference model's tests. It took 19 minutes 22 seconds on the 15-core build machine at the
+previous landing, most of it in the bench with mutants beside the partition's global placement, which
+is now driven by routability as well and took 35 s longer in the flow's own runs (618 s).
 
 | Command | What it does |
 |---|---|
