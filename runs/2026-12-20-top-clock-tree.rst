@@ -1,5 +1,5 @@
 Top clock tree: insertion, skew and the clock pins
-================================================
+==================================================
 
 Runs T6 and T7 of the run table. T6 is ``make place-top`` on the partition abstract written from the
 clock tree database of run P8; T7 is ``make cts-top`` on it, which stopped in hold repair. The tree

@@ -221,9 +221,9 @@ where the stage reached has none yet. The records named in the last column give 
      -
      - 13,426
      -
-     - P9's global route routed again with DRC reports: same counts, 11,144 at 70% of the fourth
-       pass; 7,158 markers in the right edge's two corners; record "Partition routing: congestion,
-       hold and the first detailed route"
+     - flow of 41b559f; P9's global route routed again with DRC reports: same counts, 11,144 at 70% of
+       the fourth pass; 7,158 markers in the right edge's two corners; record "Partition routing:
+       congestion, hold and the first detailed route"
    * - P11
      - llr_port
      - global route (stopped)
@@ -233,8 +233,8 @@ where the stage reached has none yet. The records named in the last column give 
      - 15
      -
      - 9,023
-     - placement driven by routability too: the upper right corner still overflows (M2 12, M4 3), and
-       the incremental route after repair stops (GRT-0232); 9,143 hold buffers after the tree
+     - uncommitted trial of bb604c7, routability alone: the upper right corner still overflows (M2 12,
+       M4 3), and the incremental route after repair stops (GRT-0232); 9,143 hold buffers after the tree
    * - T10
      - llr_top
      - clock tree (stopped)
@@ -244,9 +244,9 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      -
-     - PCS clock pins of the partitions on trunks of their own; core clock pins of the partitions
-       still unbuffered; hold repair stopped at 14,910 buffers; record "Top clock tree: insertion, skew
-       and the clock pins"
+     - uncommitted trial of 6cf7dc4: PCS clock pins of the partitions on trunks of their own; core clock
+       pins of the partitions still unbuffered; hold repair stopped at 14,910 buffers; record "Top clock
+       tree: insertion, skew and the clock pins"
    * - T12
      - llr_top
      - clock tree
@@ -256,8 +256,8 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      -
-     - every partition clock pin on a trunk; lower row of banks 166 to 189 ps late; 4,265 hold
-       buffers
+     - uncommitted trial of 6cf7dc4: every partition clock pin on a trunk; lower row of banks 166 to 189
+       ps late; 4,265 hold buffers
    * - T14
      - llr_top
      - clock tree
@@ -267,8 +267,8 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      -
-     - banks on trunks too, pads settled by rounds: every scheduled pin within 10 ps; core clock
-       insertion 785 ps mean, 851 ps latest; 5,471 hold buffers; 436 slew misses
+     - flow of 6cf7dc4: banks on trunks too, pads settled by rounds: every scheduled pin within 10 ps;
+       core clock insertion 785 ps mean, 851 ps latest; 5,471 hold buffers; 436 slew misses
    * - P12
      - llr_port
      - placement (stopped)
@@ -278,7 +278,8 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      -
-     - corner blockages over the row ends' fixed cells: legalization check failed (DPL-0004, 141 cells)
+     - uncommitted trial of bb604c7: corner blockages over the row ends' fixed cells: legalization check
+       failed (DPL-0004, 141 cells)
    * - P13
      - llr_port
      - detailed route (stopped)
@@ -288,18 +289,18 @@ where the stage reached has none yet. The records named in the last column give 
      - 0
      - 1,165
      - 9,023
-     - routability-driven placement and corner blockages; no overflow before or after repair; WNS,
-       TNS and hold on global route parasitics; detailed route at 36,077, 11,301, 9,571, then 3,086
-       down to 1,165 after nine passes, stopped; record "Partition routing: congestion, hold and the
-       first detailed route"
+     - flow of bb604c7: routability-driven placement and corner blockages; no overflow before or after
+       repair; WNS, TNS and hold on global route parasitics; detailed route at 36,077, 11,301, 9,571,
+       then 3,086 down to 1,165 after nine passes, stopped; record "Partition routing: congestion, hold
+       and the first detailed route"
    * - T15
      - llr_top
-     - global route
+     - global route (stopped)
      -
      -
      -
      - 291
      -
      -
-     - T14's tree; overflow at the right edges of partitions 1 to 3, 197 edges on M6; record "Top
-       clock tree: insertion, skew and the clock pins"
+     - flow of 6cf7dc4 on T14's tree; repair after it stopped by hand; overflow at the right edges of
+       partitions 1 to 3, 197 edges on M6; record "Top clock tree: insertion, skew and the clock pins"

@@ -18,8 +18,8 @@ both levels, the model checking and the design review.
 
 The design is **not signed off**, and no whole `signoff run` has been made at either level. The
 partition, `llr_port`, is placed, has its clock tree and a global route without overflow, and its
-detailed route converges but has not ended (see below). The top, `llr_top`, has a clock tree that meets its schedule and a
-first global route, and its insertion delay is over the target. The figures come from the runs
+detailed route converges but has not ended (see below). The top, `llr_top`, has a clock tree that meets its schedule, and its
+insertion delay is over the target; its first global route overflows and has no database. The figures come from the runs
 recorded in [runs/](runs/runs.rst), each named there with the commit of its flow. Figures that rest
 on the SRAMs' typical-only Liberty are estimates.
 
@@ -66,8 +66,8 @@ checks that need a routed database (timing on extracted parasitics, layout, deck
 the own checks on final netlists have not run. The checks that have run pass: lock, design, bench
 (12 runs), coverage (99.21% of lines, 98.69% of branches), mutants (29 of 30, and 19 of 20 in control
 logic) and size in this release's runs, and the early sign-off of both levels in CI at the last landing.
-`signoff/pending` lists the two misses found so far under keys of the project's own: the partition's
-detailed route and the top's clock tree.
+`signoff/pending` lists the misses found so far under keys of the project's own: the partition's
+detailed route, and the top's clock tree, slew and global route.
 
 The top's clock tree completes with its schedule met: every bank and partition clock pin within 10 ps
 of its target, setup -2.2 ps and hold -69.2 ps after repair (T14, placement parasitics). Each
