@@ -13,9 +13,21 @@ level_constraints
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-if {$hold_before >= $cts_hold_margin && $setup_before >= 0} {
-  puts "eco: no setup or hold miss, the routed database stands"
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+puts [format "eco: before repair, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $setup_before $hold_before $slew_before $cap_before]
+
+# Count the markers that the detailed route left
+# The routed database stands only when timing, slew and the route are all clean.
+if {![file exists $build/route_drc.rpt]} {
+  error "eco: no marker report from the detailed route"
+}
+set route_markers [regexp -all -line {^violation type:} [read [open $build/route_drc.rpt]]]
+puts "eco: $route_markers route markers"
+if {$hold_before >= $cts_hold_margin && $setup_before >= 0 && $slew_before == 0 && $cap_before == 0 \
+    && $route_markers == 0} {
+  puts "eco: no setup, hold, slew or route miss, the routed database stands"
   write_db $build/eco.odb
   exit
 }
@@ -73,8 +85,32 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route the touched nets and the markers left by the detailed route
+# A pin that the router finds without an access point stops it (DRT-1231) even on a net that the repair
+# left alone. Such a net loses its wires too, and the route starts again, at most three times.
+set route_end_iter [dict get {llr_port 30 llr_top 64} $level]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1} message]} {
+    break
+  }
+  set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $message]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "eco: detailed route stopped: $message"
+  }
+  foreach {match inst_name term_name} $pins {
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    puts "eco: no access point for $inst_name/$term_name, routing [$net getName] again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set eco_markers [regexp -all -line {^violation type:} [read [open $build/eco_drc.rpt]]]
+puts "eco: $eco_markers route markers after the repair"
 
 write_db $build/eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 level_figures eco
+puts [format "eco: after repair, %d slew and %d capacitance misses" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
