@@ -85,9 +85,9 @@ What the MAC and PCS must do
 Placement and pins
 ------------------
 
-The block is an L-shaped macro of 354 x 621 um with a notch of 129 x 416 um at its top-right corner
-for the quad's PCS. These are first estimates, redone from the first synthesis before the pins are
-frozen.
+The block is an L-shaped macro of 392.904 x 765.180 um with a notch of 134.892 x 557.280 um at its
+top-right corner for the quad's PCS, 25.0% of the bounding box. These are the figures of the floorplan
+of run T16, and they follow the partition's abstract (128.034 x 128.25 um) whenever it changes.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,11 @@ puts "cts: schedule $plan"
 set detached [clock_schedule_detach $plan]
 
 # Build the trees of the flops
-# Clock wires are estimated on M5, which has about a third of the resistance that the platform gives all
-# layers.
+# The tree builder sizes its segments for clock wires on M5, which has about a third of the resistance
+# that the platform gives all layers. The placement estimate that times the trees and the schedule below
+# ignores this and gives clock nets the signal wire's resistance and capacitance: on a top tree (run
+# T18) the arrivals came out the same with M6's clock values as with M2's, and 94 ps earlier at the
+# band's root with M6's signal values.
 set_wire_rc -clock -layer M5
 set tree_args {}
 set pinned {}

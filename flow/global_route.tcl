@@ -54,4 +54,5 @@ report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 \
   -format full_clock_expanded -fields {slew cap fanout} > $report
 report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_latency > $build/grt_latency.txt
 level_figures grt
