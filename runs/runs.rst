@@ -351,3 +351,39 @@ where the stage reached has none yet. The records named in the last column give 
      - 7,595
      - same run: 23,545 violations after the first pass (74 min on eight threads, 33.0 GB), stopped at
        the start of the second at the end of the session, no database
+   * - T17
+     - llr_top
+     - clock tree
+     - 0.4
+     - 0.0
+     - 3.9
+     -
+     -
+     -
+     - uncommitted trial on the flow of f542b7f: core clock port in the column's middle channel, banks
+       on the band's tree, clock nets on M6 and M7; flops at 633.8 ps mean, banks up to 161.5 ps late;
+       record "Top clock: the core clock port in the column's middle channel"
+   * - T18
+     - llr_top
+     - global route
+     - -227.8
+     - -3,284.2
+     - -91.2
+     - 529
+     -
+     -
+     - same trial with the banks on trunks from the band's root and trunk buffers every 120 um; after
+       the tree 0.4 / 8.6 ps, flops at 663.0 ps mean, 2,146 hold buffers (2.15%); partition 0's clock
+       pin 164 ps late against the band on global route parasitics
+   * - T19
+     - llr_top
+     - global route
+     - -268.4
+     - -2,188.1
+     - -121.6
+     - 346
+     -
+     -
+     - same trial with the clock nets on all layers and trunk buffers every 60 um; after the tree
+       0.5 / -14.1 ps, flops at 733.8 ps mean, banks up to 86.7 ps late; the flow was set back to T16's
+       scripts
