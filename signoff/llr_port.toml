@@ -1,5 +1,7 @@
 include = "signoff/llr_port.limits.toml"
 design = "designs/llr_port.json"
+# Every tool gets three times its default time-out, for a level of this size
+patience = 3
 
 [files]
 synth = "build/llr_port/synth.v"

@@ -1,5 +1,7 @@
 include = "signoff/llr_top.limits.toml"
 design = "design.json"
+# Every tool gets three times its default time-out, for a level of this size
+patience = 3
 
 [files]
 synth = "build/llr_top/synth.v"
