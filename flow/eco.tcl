@@ -88,8 +88,10 @@ global_route -end_incremental -allow_congestion
 
 # Route the touched nets and the markers left by the detailed route
 # A pin that the router finds without an access point stops it (DRT-1231) even on a net that the repair
-# left alone. Such a net loses its wires too, and the route starts again, at most three times.
-set route_end_iter [dict get {llr_port 30 llr_top 64} $level]
+# left alone. Such a net loses its wires too, and the route starts again, at most three times. The
+# partition's route takes 12 passes here, since in run P14 its last six passes took the markers only
+# from 37 to 32.
+set route_end_iter [dict get {llr_port 12 llr_top 64} $level]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1} message]} {
     break
