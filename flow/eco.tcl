@@ -32,6 +32,17 @@ if {$hold_before >= $cts_hold_margin && $setup_before >= 0 && $slew_before == 0 
   exit
 }
 
+# Leave the partition's routed database as it is
+# Its hold repair sat for 17 minutes on the first of 3,547 endpoints (run P15): with the incremental
+# route started, every hold buffer routes the dirty nets again, as a stack sample showed
+# (GlobalRouter::updateDirtyRoutes under RepairHold::makeHoldDelay). Its hold misses and route markers
+# stand until the repair runs outside the router.
+if {![dict get {llr_port 0 llr_top 1} $level]} {
+  puts "eco: no repair at $level, the routed database stands"
+  write_db $build/eco.odb
+  exit
+}
+
 # Note every net's pins before the repair
 set block [ord::get_db_block]
 proc net_pins {net} {
