@@ -81,18 +81,24 @@ def def_sections(def_file):
         layers = {words[i + 1] for i, word in enumerate(words[:-1]) if word == "LAYER"}
         pin_layers.setdefault(name, set()).update(layers)
 
-    # Count the vias in the wiring: a name that follows a point, with its DO array
+    # Count the vias in the wiring: a name that follows a point or another via, with its DO array
+    # A stack of vias at one point is written as one name after another.
     vias = collections.Counter()
     for section in ("SPECIALNETS", "NETS"):
         wiring = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.M | re.S)
         words = wiring.group(1).split() if wiring else []
+        after_via = False
         for i, word in enumerate(words[1:], 1):
-            if words[i - 1] != ")" or word in ("(", ")", "+", ";", "NEW", "MASK", "RECT", "VIRTUAL"):
+            if (words[i - 1] != ")" and not after_via) or word in ("(", ")", "+", ";", "NEW", "MASK", "RECT",
+                                                                  "VIRTUAL", "DO", "BY", "STEP") \
+                    or word.lstrip("-").isdigit():
+                after_via = False
                 continue
             count = 1
             if words[i + 1:i + 2] == ["DO"]:
                 count = int(words[i + 2]) * int(words[i + 4])
             vias[word] += count
+            after_via = True
     return design.group(1), placed, unplaced, pin_layers, vias
 
 
