@@ -9,6 +9,13 @@ level_setup
 set_thread_count $route_threads
 level_constraints
 
+# Keep the routed database as it stands
+# Extraction drops the detailed router's patches from the session's database, so a database written
+# after it loses them: the partition's first signoff run (P15) found no patch and 13,680 M2 minimum-area
+# violations where the router had left 15 markers. The routed database is written here, and a repair
+# below overwrites it.
+write_db $build/eco.odb
+
 # Time the routed layout on extracted parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -28,7 +35,6 @@ puts "eco: $route_markers route markers"
 if {$hold_before >= $cts_hold_margin && $setup_before >= 0 && $slew_before == 0 && $cap_before == 0 \
     && $route_markers == 0} {
   puts "eco: no setup, hold, slew or route miss, the routed database stands"
-  write_db $build/eco.odb
   exit
 }
 
@@ -39,7 +45,6 @@ if {$hold_before >= $cts_hold_margin && $setup_before >= 0 && $slew_before == 0 
 # stand until the repair runs outside the router.
 if {![dict get {llr_port 0 llr_top 1} $level]} {
   puts "eco: no repair at $level, the routed database stands"
-  write_db $build/eco.odb
   exit
 }
 

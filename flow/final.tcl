@@ -7,6 +7,22 @@ source $root/flow/level.tcl
 read_db $build/eco.odb
 level_setup
 
+# Tie the supplies of the cells kept from repair
+# global_connect passes over a cell marked dont_touch, which the tree stage gives the scheduled pins'
+# buffers, so their supply pins stayed on no net (run P15). The mark is lifted for the moment.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "final: supplies tied on [llength $kept] cells kept from repair"
+
 # Check the routed layout
 check_placement
 if {![design_is_routed]} {

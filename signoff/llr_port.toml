@@ -97,3 +97,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after global placement; scan_out, tied low in the RTL, is rewired to each chain's last flop"
+
+# Clock-domain crossings of the two PCS crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_in_crossing.rd_gray", "u_ctl_in_crossing.rd_state", "u_ctl_in_crossing.u_wr_gray_sync.d", "u_ctl_in_crossing.u_wr_state_sync.d", "u_ctl_out_crossing.rd_gray", "u_ctl_out_crossing.rd_state", "u_ctl_out_crossing.u_wr_gray_sync.d", "u_ctl_out_crossing.u_wr_state_sync.d"]
+reason = "Gray-coded FIFO pointers and the two-bit Gray states of the reset handshake, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["pcs_rst_n"]
+to = ["u_ctl_in_crossing.u_wr_pin_rd.meta", "u_ctl_in_crossing.u_wr_pin_wr.meta"]
+reason = "the PCS reset pin into its two-flop reset synchronizers, one in each clock of the crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_ctl_in_crossing.u_rd_pin_wr.meta"]
+reason = "the core reset pin into its two-flop reset synchronizers, one in each clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_out_crossing.memory", "u_ctl_in_crossing.memory"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
