@@ -120,3 +120,9 @@ reason = "the core reset pin into its two-flop reset synchronizers, one in each 
 scheme = "qualified"
 from = ["u_ctl_out_crossing.memory", "u_ctl_in_crossing.memory"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+# The partition's registers take the low half of the configuration write data
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition's writable fields are at most 16 bits wide and take cfg_wdata[15:0], and a write to a counter clears it whatever the data; the bus is 32 bits wide for the top's scratch register"

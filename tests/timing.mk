@@ -18,8 +18,10 @@ FLAT_TOP_OUT ?= $(SIGNOFF_OUT)/llr_top
 FLAT_PORT_OUT ?= $(SIGNOFF_OUT)/llr_port
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_PORT_NETLIST ?= $(FLAT_PORT_OUT)/layout/final.v
-flat_port_inputs = FLAT_CORNER=$(1) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_OUT)/parasitics/$(1).spef
-flat_top_inputs = $(call flat_port_inputs,$(1)) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(1).spef
+# signoff names its parasitics by the corner's process: SS for the slow corner, FF for the fast one.
+flat_spef = $(if $(filter slow,$(1)),SS,FF).spef
+flat_port_inputs = FLAT_CORNER=$(1) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_OUT)/parasitics/$(call flat_spef,$(1))
+flat_top_inputs = $(call flat_port_inputs,$(1)) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(call flat_spef,$(1))
 flat_inputs = $(if $(filter port,$(FLAT_LEVEL)),$(call flat_port_inputs,$(1)),$(call flat_top_inputs,$(1)))
 
 # Run a check at one corner: target, script, corner
@@ -58,7 +60,7 @@ endef
 # The bad inputs are made from the partition's slow SPEF. The port st_wr_en is driven from its own register
 # through a port buffer, and 800 times its capacitance and resistance make an unbuffered wire of about 1 mm.
 TIMING_BAD := $(TIMING_BUILD)/bad
-TIMING_BAD_SPEF ?= $(FLAT_PORT_OUT)/parasitics/slow.spef
+TIMING_BAD_SPEF ?= $(FLAT_PORT_OUT)/parasitics/SS.spef
 TIMING_BAD_NET := st_wr_en
 TIMING_BAD_INPUTS = FLAT_CORNER=slow FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST)
 flat-timing-bad:
