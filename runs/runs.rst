@@ -387,3 +387,27 @@ where the stage reached has none yet. The records named in the last column give 
      - same trial with the clock nets on all layers and trunk buffers every 60 um; after the tree
        0.5 / -14.1 ps, flops at 733.8 ps mean, banks up to 86.7 ps late; the flow was set back to T16's
        scripts
+   * - P15
+     - llr_port
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 15
+     - 9,863
+     - flow of f542b7f on P13's global route: P14's counts for 27 passes, then 28, 28, 15 and 15 after
+       30 passes (3 h 21 min on twelve threads, 23.9 GB); record "Partition: routed database, GDS and
+       the first whole signoff run"
+   * - P15
+     - llr_port
+     - signoff
+     - -84.1
+     - -1,806
+     - -64.1
+     - 0
+     - 15
+     - 9,863
+     - same run: final database, GDS and whole signoff run on the flow and configuration of 285d3e2,
+       without repair (the ECO's hold repair stalled inside the incremental route); SS setup in func,
+       FF hold; slew 519 pins over 200 ps; IR 0.54% on VDD

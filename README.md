@@ -16,11 +16,11 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**, and no whole `signoff run` has been made at either level. The
-partition, `llr_port`, is placed, has its clock tree and a global route without overflow, and its
-detailed route converges but has not ended (see below). The top, `llr_top`, has a clock tree that meets
-its schedule, with its insertion delay over the target, and a global route that overflows at the
-partitions' right edges; its detailed route has not ended. The figures come from the runs
+The design is **not signed off**. The partition, `llr_port`, is routed and streamed to GDS, and its
+first whole `signoff run` is on record (P15, see below), with its misses listed in `signoff/pending`.
+The top, `llr_top`, has a clock tree that meets its schedule, with its insertion delay over the
+target, and a global route that overflows at the partitions' right edges; its detailed route has not
+ended, and no whole `signoff run` of the top has been made. The figures come from the runs
 recorded in [runs/](runs/runs.rst), each named there with the commit of its flow. Figures that rest
 on the SRAMs' typical-only Liberty are estimates.
 
@@ -30,17 +30,17 @@ review finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: WNS +0.1 ps after the tree, -37.9 ps on global route parasitics (P13); top: +0.4 ps after the tree on placement parasitics, -95.2 ps on global route parasitics without repair (T16) | flow reports, estimates |
-| Hold at SS and FF | partition: +5.0 ps after the tree, -65.1 ps on global route parasitics (P13); top: -51.2 ps after the tree's repair (T16), at the `sw{n}_rx_tready` inputs | flow reports, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 394.2 ps and 87.5 ps at SS on placement parasitics after the tree (P8); top: 784.0 ps mean at SS (T16; 785 ps mean, 851 ps latest in T14), skew not yet measured by the own check | `make clock-tree` on an export of P8; `cts_schedule.txt` and `cts_latency.txt` of T14 and T16 |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 9.2 ps (P13); top: every bank and partition clock pin within 12.9 ps (T16) | `cts_schedule.txt`, own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.50%, 8,794 buffers (P13's tree, on its global route database); top: 5.79%, 6,030 buffers (T16) | `make hold-buffers-port hold-buffers-top` on the global route databases |
-| SLVT at most 28% of cells | partition: 3.49% (P13's global route database); top: 1.28% (T16) | `make slvt-port slvt-top` on the same databases |
-| Static IR drop at most 3% (1% partition, 2% top) | not measured | signoff ir |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -84.1 ps in signoff on the routed partition, 83 endpoints (P15); top: +0.4 ps after the tree on placement parasitics, -95.2 ps on global route parasitics without repair (T16) | flow reports, estimates |
+| Hold at SS and FF | partition: -64.1 ps at FF and -61.0 ps at SS in signoff (P15), no repair after the tree; top: -51.2 ps after the tree's repair (T16), at the `sw{n}_rx_tready` inputs | flow reports, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 363.2 ps mean, 470.8 ps latest, skew 158.6 ps at SS on the routed partition (P15); top: 784.0 ps mean at SS (T16; 785 ps mean, 851 ps latest in T14), skew not yet measured by the own check | `make clock-tree` on signoff's extraction of P15; `cts_schedule.txt` and `cts_latency.txt` of T14 and T16 |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 19.4 ps on the routed partition (P15, index macros -93.1 to -60.6 ps against -80 ps); top: every bank and partition clock pin within 12.9 ps (T16) | `cts_schedule.txt`, own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.50%, 8,794 buffers (final database of P15); top: 5.79%, 6,030 buffers (T16) | `make hold-buffers-port hold-buffers-top`: the partition's final database, the top's global route database |
+| SLVT at most 28% of cells | partition: 3.49% (final database of P15); top: 1.28% (T16) | `make slvt-port slvt-top` on the same databases |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P15, estimate); top: not measured | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
-| Scan shift through every chain | passes: the partition's 9 chains on its tree netlist, the top's 44 on the placed top with that partition netlist | `make scan-port scan-top` |
+| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P15), the top's 44 on the placed top with the partition's tree netlist | `make scan-port scan-top` |
 | Partition about 25,000 cells, top about 16,000 | partition 51,948 synthesized (13,695 flops), top 28,047 (8,804 flops) | synthesis, signoff size |
 
 Measured outline of each level:
@@ -56,22 +56,17 @@ wide. `GAP_TIMERS` is at its planned 16; the timers are a few hundred cells, so 
 brings the partition near 25,000. Its core is therefore 126 x 126 um, not 95 x 95 um, and the top's
 outline grew with it.
 
-The partition's clock tree puts its SRAM clock pins within 10 ps of their offsets. Its first detailed
-route (P9, P10) left 13,426 violations after three passes, more than half of them in the two corners
-of the right edge where the 256-bit MAC receive and store read buses enter. Placement is now driven by
-routability as well as timing and keeps cells out of those corners, and the global route on M2 to M5
-has no overflow (P13). The detailed route converges: P14 repeated P13's first nine passes and went on
-from 1,165 to 32 violations after 27 passes, most of the last ones at the upper right corner of an
-index macro. It took 3 hours 38 minutes to that point on twelve threads, and it was then stopped by a
-kill command meant for another run, before it wrote a database. The record "Partition routing:
-congestion, hold and the first detailed route" has the figures and the next step. There is therefore
-no GDS yet, and the signoff checks that need a routed database (timing on extracted parasitics,
-layout, decks, power and IR) and the own checks on final netlists have not run. The checks that have
-run pass: lock, design, bench (12 runs), coverage (99.21% of lines, 98.69% of branches), mutants (29
-of 30, and 19 of 20 in control logic) and size in this release's runs, and the early sign-off of both
-levels in CI at the last landing. `signoff/pending` lists the misses found so far under keys of the
-project's own: the partition's detailed route, and the top's clock tree, slew, global route and
-detailed route.
+The partition's detailed route (P15) stops after 30 passes with 15 markers, ten of them at the upper
+right corner of an index macro, after 3 hours 21 minutes on twelve threads. Its repair on the routed
+database stalls inside the incremental route (every hold buffer reroutes the changed nets), so the
+routed database goes to signoff unrepaired. Its first whole `signoff run` passes lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros, grid, power, IR and DRC,
+and misses setup by 84.1 ps, hold by 64.1 ps at FF, the 200 ps slew limit on 519 pins, the routing
+check on the router's 15 markers and LVS on two of them (shorts); the structure check's one miss was a
+configuration entry added after the run began. The own checks on its final netlist pass scan shift,
+hold-buffer area (6.50%) and SLVT share (3.49%); flat timing and the clock tree check miss (skew 158.6
+ps at SS). The record "Partition: routed database, GDS and the first whole signoff run" has the
+figures, and `signoff/pending` lists every miss.
 
 The top's clock tree completes with its schedule met: every bank and partition clock pin within
 12.9 ps of its target, setup +0.4 ps and hold -51.2 ps after repair (T16, placement parasitics). Each
@@ -86,6 +81,10 @@ so the top goes to detailed routing unrepaired and its repair is left to the sta
 database. The top's detailed route had 23,545 violations after its first pass (74 minutes on eight
 threads, 33 GB) and was stopped there, and no `signoff run` of the top has been made. The
 record "Top clock tree: insertion, skew and the clock pins" gives the figures and the next steps.
+Trials with the core clock port in the column's middle channel (T17 to T19) cut the hold buffers to
+a third and cleared the hold miss, but the insertion stayed at 634 to 734 ps and the banks' offsets
+missed; the record "Top clock: the core clock port in the column's middle channel" explains why, and
+the flow stays at T16's scripts.
 
 ## Tools
 
@@ -106,7 +105,7 @@ It lints the RTL, runs the testbench of both levels through `signoff run --only 
 stitching, holds that database and the flow settings to the floorplan and scan rules, holds the
 partition's supply grid and macros to theirs (each check also shown failing on its bad inputs), runs
 `signoff run --early` on the placed partition and the synthesized top, the four-state reset check and
-the reference model's tests. It took 20 minutes 56 seconds on the 15-core build machine at the
+the reference model's tests. It took 20 minutes 4 seconds on the 15-core build machine at the
 previous landing, most of it in the bench with mutants beside the partition's global placement, which
 is driven by routability as well as timing (618 s in the flow's own runs).
 
