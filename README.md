@@ -59,11 +59,12 @@ outline grew with it.
 The partition's detailed route (P15) stops after 30 passes with 15 markers, ten of them at the upper
 right corner of an index macro, after 3 hours 21 minutes on twelve threads. Its repair on the routed
 database stalls inside the incremental route (every hold buffer reroutes the changed nets), so the
-routed database goes to signoff unrepaired. Its first whole `signoff run` passes lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros, grid, power, IR and DRC,
-and misses setup by 84.1 ps, hold by 64.1 ps at FF, the 200 ps slew limit on 519 pins, the routing
-check on the router's 15 markers and LVS on two of them (shorts); the structure check's one miss was a
-configuration entry added after the run began. The own checks on its final netlist pass scan shift,
+routed database goes to signoff unrepaired. Its first whole `signoff run` ends in SIGNOFF FAIL: it
+passes 21 checks (among them bench, coverage, mutants, gatesim, equiv, crossings, grid, power, IR,
+DRC, sdc, constrained and exceptions) and misses setup by 84.1 ps, hold by 64.1 ps at FF, the 200 ps
+slew limit on 519 pins, the port registers' clock skew (107.7 ps against 50 ps), the routing check on
+the router's 15 markers and LVS on two of them (shorts). Its structure miss, 16 unread write-data
+bits, is now listed in the configuration with its reason. The own checks on its final netlist pass scan shift,
 hold-buffer area (6.50%) and SLVT share (3.49%); flat timing and the clock tree check miss (skew 158.6
 ps at SS). The record "Partition: routed database, GDS and the first whole signoff run" has the
 figures, and `signoff/pending` lists every miss.
