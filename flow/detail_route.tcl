@@ -17,12 +17,9 @@ check_placement
 # Route in detail
 set_routing_layers -signal $route_layers -clock $route_layers
 # Write the markers every second pass, so that a run that does not converge shows where it stands.
-# The partition stops after 30 passes: in run P14 its markers fell from 36,077 to 74 in 19 passes
-# (2 h 50 min) and only from 74 to 32 in the next eight, so the last few are left to the ECO stage.
 # The router's passes do not depend on the limit: run P15 repeated P14's first 27.
-set route_end_iter [dict get {llr_port 30 llr_top 64} $level]
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 2 \
-  -droute_end_iter $route_end_iter -verbose 1
+  -droute_end_iter $route_passes -verbose 1
 puts "detail_route: done"
 
 write_db $build/route.odb

@@ -38,12 +38,8 @@ if {$hold_before >= $cts_hold_margin && $setup_before >= 0 && $slew_before == 0 
   exit
 }
 
-# Leave the partition's routed database as it is
-# Its hold repair sat for 17 minutes on the first of 3,547 endpoints (run P15): with the incremental
-# route started, every hold buffer routes the dirty nets again, as a stack sample showed
-# (GlobalRouter::updateDirtyRoutes under RepairHold::makeHoldDelay). Its hold misses and route markers
-# stand until the repair runs outside the router.
-if {![dict get {llr_port 0 llr_top 1} $level]} {
+# Leave the routed database as it is where the level's settings say so
+if {!$eco_repair} {
   puts "eco: no repair at $level, the routed database stands"
   exit
 }
@@ -104,12 +100,9 @@ global_route -end_incremental -allow_congestion
 
 # Route the touched nets and the markers left by the detailed route
 # A pin that the router finds without an access point stops it (DRT-1231) even on a net that the repair
-# left alone. Such a net loses its wires too, and the route starts again, at most three times. The
-# partition's route takes 12 passes here, since in run P14 its last six passes took the markers only
-# from 37 to 32.
-set route_end_iter [dict get {llr_port 12 llr_top 64} $level]
+# left alone. Such a net loses its wires too, and the route starts again, at most three times.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1} message]} {
     break
   }
   set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $message]

@@ -24,6 +24,9 @@ set cts_cluster_diameter 60
 # Signals and clocks route on M2 to M7. M8 and M9 carry the supplies alone.
 set route_layers M2-M7
 set route_threads 8
+set route_passes 64
+set eco_route_passes 64
+set eco_repair 1
 
 # Leave setup to the routed database's repair
 # Each buffer that repair adds on global route parasitics routes the changed nets again, and at the top
