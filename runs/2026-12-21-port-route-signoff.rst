@@ -21,6 +21,13 @@ ten lie within 0.3 um of the odd index macro's upper right corner (x = 96.06 um,
 to M5, as in P14. The rest are one at the even index macro's pin (79.04, 29.47), two near
 (77.1, 54.6) and one each near (113.4, 119.3) and (124.7, 103.0).
 
+.. figure:: llr_port_final.png
+   :width: 400
+
+   The routed partition of run P15, drawn from its GDS (``make picture-port``, ``flow/picture.py``).
+   The two white blocks are the SRAM areas left empty in the GDS: the bitmap at the top and the index
+   pair below it, whose right-hand macro holds the corner with most of the last markers.
+
 ECO stage
 ---------
 

@@ -110,6 +110,9 @@ now mostly beside the channels at y = 480 to 500 um and 340 to 360 um, where the
 of partition 2 leaves its upper right corner. M6 carried 408 and 235 of them. The trials changed the
 placement and the tree as well, so the shift's own effect is not separated.
 
+No new layout picture was drawn for these trials; the top's placement as it stands in the flow is
+the one in "Top clock tree: insertion, skew and the clock pins" (run T16).
+
 Left open
 ---------
 
