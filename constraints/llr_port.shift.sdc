@@ -20,6 +20,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fak
 set_case_analysis 1 [get_ports scan_en]
 # Hold test mode on for the whole shift.
 set_case_analysis 1 [get_ports test_mode]
+# Hold the reset pins deasserted, as the tester does through every shift. In test mode they reach the
+# flops' synchronous resets directly, which only a capture cycle uses.
+set_case_analysis 1 [get_ports {core_rst_n pcs_rst_n}]
 
 # Design rules
 set_max_transition 200 [current_design]
@@ -50,7 +53,6 @@ set_output_delay {*}$pcs -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$pcs -min 0 [get_ports {scan_out[8]}]
 
 # Functional ports and resets
-# In test mode the reset pins drive the synchronous resets directly, so they are timed as ordinary inputs.
 set core_in [get_ports -filter "direction == input" {sw_* mac_* st_* cfg_* core_rst_n}]
 set core_out [get_ports -filter "direction == output" {sw_* mac_* st_* cfg_*}]
 set_input_delay {*}$core -max 4000 $core_in

@@ -22,6 +22,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_case_analysis 1 [get_ports scan_en]
 # Hold test mode on for the whole shift.
 set_case_analysis 1 [get_ports test_mode]
+# Hold the reset pins deasserted, as the tester does through every shift. In test mode they reach the
+# flops' synchronous resets directly, which only a capture cycle uses.
+set_case_analysis 1 [get_ports {core_rst_n pcs_rst_n*}]
 
 # Design rules
 set_max_transition 200 [current_design]
@@ -66,7 +69,6 @@ foreach n {0 1 2 3} {
 }
 
 # Functional ports and resets
-# In test mode the reset pins drive the synchronous resets directly, so they are timed as ordinary inputs.
 set core_in [get_ports -filter "direction == input" {sw* mac* core_rst_n}]
 set core_out [get_ports -filter "direction == output" {sw* mac*}]
 set_input_delay {*}$core -max 4000 $core_in
