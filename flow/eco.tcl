@@ -10,14 +10,14 @@ set_thread_count $route_threads
 level_constraints
 
 # Keep the routed database as it stands
-# Extraction drops the detailed router's patches from the session's database, so a database written
-# after it loses them: the partition's first signoff run (P15) found no patch and 13,680 M2 minimum-area
-# violations where the router had left 15 markers. The routed database is written here, and a repair
-# below overwrites it.
+# A repair below overwrites it.
 write_db $build/eco.odb
 
 # Time the routed layout on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction drops the detailed router's patches from its session's database: the partition's first
+# signoff run (P15) found no patch and 13,680 M2 minimum-area violations on a database written after
+# it. The layout is therefore extracted in a session of its own.
+level_extract $build/route.odb $build/route.spef
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set slew_before [sta::max_slew_violation_count]
@@ -32,7 +32,7 @@ if {![file exists $build/route_drc.rpt]} {
 }
 set route_markers [regexp -all -line {^violation type:} [read [open $build/route_drc.rpt]]]
 puts "eco: $route_markers route markers"
-if {$hold_before >= $cts_hold_margin && $setup_before >= 0 && $slew_before == 0 && $cap_before == 0 \
+if {$hold_before >= $eco_hold_margin && $setup_before >= $eco_setup_margin && $slew_before == 0 && $cap_before == 0 \
     && $route_markers == 0} {
   puts "eco: no setup, hold, slew or route miss, the routed database stands"
   exit
@@ -68,13 +68,31 @@ foreach inst [$block getInsts] {
 # unless the start allowed it too.
 remove_fillers
 set_routing_layers -signal $route_layers -clock $route_layers
-global_route -start_incremental -allow_congestion
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
+
+# Estimate only the nets that the repair changes
+# On extracted parasitics the resizer routed the changed nets again after every buffer, and its hold repair
+# sat 17 minutes on the first endpoint (run P15). With placement estimates as its source and the extracted
+# SPEF read over them, it estimates the nets that it changes, and the incremental route takes them all at
+# its end.
+estimate_parasitics -placement
+level_read_spef $build/route.spef
 repair_design
-if {$setup_before < 0} {
-  repair_timing -setup
+if {$setup_before < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
-repair_timing -hold -hold_margin $cts_hold_margin
-detailed_placement
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Legalize the new and resized cells
+# A full legalization moved cells by 0.3 um on average to make room, so 10,714 nets lost their wires and
+# the incremental route spent over 25 minutes in maze routing (run P17). The incremental mode leaves
+# legal cells where they are. In run P16 five cells found no site within 27 um of them, beside the
+# packed replay FIFO, so the search widens when it fails.
+if {[catch {detailed_placement -incremental} message]} {
+  puts "eco: $message, legalizing again with a wider search"
+  detailed_placement -incremental -max_displacement {60 60}
+}
 filler_placement $filler_cells
 global_connect
 set touched 0
@@ -96,11 +114,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
 
 # Route the touched nets and the markers left by the detailed route
 # A pin that the router finds without an access point stops it (DRT-1231) even on a net that the repair
-# left alone. Such a net loses its wires too, and the route starts again, at most three times.
+# left alone. Such a net loses its wires too, gets guides from an incremental global route, and the
+# route starts again, at most three times.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1} message]} {
     break
@@ -109,6 +128,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 3 || [llength $pins] == 0} {
     error "eco: detailed route stopped: $message"
   }
+  global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
   foreach {match inst_name term_name} $pins {
     set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
     puts "eco: no access point for $inst_name/$term_name, routing [$net getName] again"
@@ -116,12 +136,13 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
 }
 set eco_markers [regexp -all -line {^violation type:} [read [open $build/eco_drc.rpt]]]
 puts "eco: $eco_markers route markers after the repair"
 
 write_db $build/eco.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+level_extract $build/eco.odb $build/eco.spef
 level_figures eco
 puts [format "eco: after repair, %d slew and %d capacitance misses" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

@@ -46,6 +46,7 @@ write_verilog $build/final.v
 level_constraints
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
+level_read_spef $build/final.spef
 set report $build/final_timing.txt
 report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 \
   -format full_clock_expanded -fields {slew cap fanout} > $report

@@ -28,6 +28,26 @@ proc level_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# Read a routed layout's SPEF for every corner
+# Extraction annotates one corner in its session, and the slow corner was left with pin loads only (run
+# P15: the flow timed +83.4 ps where signoff found -84.1 ps). The kit has one set of rules, so the same
+# SPEF serves each corner.
+proc level_read_spef {spef} {
+  foreach corner $::platform_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Extract a routed database in a session of its own
+# Extraction also drops the detailed router's patches from its session's database, so a session that
+# writes or routes its database again takes its parasitics from a second session.
+proc level_extract {odb spef} {
+  global root level build
+  exec env LEVEL=$level BUILD=$build EXTRACT_DB=$odb EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads 4 $root/flow/extract.tcl >@ stdout 2>@ stderr
+  level_read_spef $spef
+}
+
 proc level_figures {stage} {
   global build
   set figures [open $build/$stage.txt w]

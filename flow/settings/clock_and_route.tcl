@@ -20,6 +20,13 @@ set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
 set cts_setup_margin 0
 set cts_hold_margin 10
 
+# The repair on the routed database keeps 10 ps of setup in hand, because the nets that it changes are
+# timed on placement estimates until their new routes are extracted. Its hold margin is 5 ps: on the
+# same extraction the flow's fast corner read within 2 ps of signoff's (run P16), and at the 10 ps of
+# the tree's repair the partition needed 3,382 more hold buffers, 2.3% of its area.
+set eco_setup_margin 10
+set eco_hold_margin 5
+
 # Routing
 # Global routing reserves a tenth of each layer's tracks. With a quarter reserved the partition kept
 # three overflowing cells on M2 and M4, at 46% and 45% use, through a hundred extra iterations; at a
