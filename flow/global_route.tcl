@@ -26,22 +26,43 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file $build/grt_congestion.rpt -verbose
 puts "global_route: done"
 
-# Repair setup on global route parasitics
-# Repair moves cells, so the touched nets are routed again incrementally. Hold stays with the tree's
-# repair: hold repair here added buffers around 2,400 endpoints of the partition, and the incremental
-# route then stopped on congestion (GRT-0232) and did not finish in ten minutes. What hold misses
-# remain after routing are mended on the routed database.
+# Repair setup, slew and hold on global route parasitics
+# The repair reads the global route's parasitics from a SPEF over placement estimates, so that it
+# estimates only the nets that it changes, and the incremental route takes them all at its end. With the
+# global route itself as the source, every buffer routed the changed nets again and rechecked the whole
+# grid's overflow, and the top's repair sat for over two hours (T15, T16).
+# A changed net is timed on placement estimates until it is routed again, and these read the top's long
+# links far shorter than their routes (-75.6 ps against -160.1 ps over the whole top in run T21). The
+# repair therefore runs in rounds, each on the route that the last one left, and keeps the buffers on
+# long wires: in T21 one round removed 20 buffers and ended at -19.5 ps on its estimates, and the global
+# route then read -166.5 ps.
+# A level that sets a hold margin repairs hold here too. A hold repair on the routed database moves cells
+# among the routed wires, and its detailed route then took as long as the first one (run P18: 22,733
+# markers after its first pass and 8,761 after its second).
 # Both ends of the incremental route allow congestion, since the end stops on any overflow (GRT-0232)
-# unless the start allowed it too. A level can leave the repair to the routed database.
-if {![info exists global_route_repair] || $global_route_repair} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental -allow_congestion
+# unless the start allowed it too.
+for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
+  global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
+  estimate_parasitics -global_routing -spef_file $build/grt_repair.spef
+  set setup_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "global_route: round %d starts at %.1f ps" $round $setup_ps]
+  if {$setup_ps >= 0 && $round > 1} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  estimate_parasitics -placement
+  foreach corner $platform_corners {
+    read_spef -corner $corner $build/grt_repair_$corner.spef
+  }
   repair_design
-  repair_timing -setup
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_repair.rpt
+  repair_timing -setup -skip_buffer_removal
+  if {[info exists global_route_hold_margin]} {
+    repair_timing -hold -hold_margin $global_route_hold_margin
+  }
+  detailed_placement -incremental
+  global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $build/grt_congestion_repair.rpt
   check_placement -verbose
-  puts "global_route: repaired"
 }
 
 write_db $build/grt.odb

@@ -10,19 +10,23 @@ set cts_cluster_diameter 30
 set route_layers M2-M5
 set route_threads 12
 
+# Repair on the global route
+# One round serves the partition, whose nets are short. Hold is repaired there too, with the routed
+# database's 5 ps margin.
+set global_route_repair_rounds 1
+set global_route_hold_margin 5
+
 # Detailed route passes
 # The route stops after 30 passes: in run P14 its markers fell from 36,077 to 74 in 19 passes (2 h 50 min)
-# and only from 74 to 32 in the next eight, so the last few are left to the ECO stage, whose own route
-# would take 12 passes, since P14's last six took the markers only from 37 to 32.
+# and only from 74 to 32 in the next eight, so the last few are left to the ECO stage. The ECO's route
+# gets as many passes, because after a repair of 2,189 hold buffers it began as far from clean as the
+# first route (run P18: 22,733 markers after its first pass).
 set route_passes 30
-set eco_route_passes 12
+set eco_route_passes 30
 
-# Leave the routed database unrepaired
-# The hold repair sat for 17 minutes on the first of 3,547 endpoints (run P15): with the incremental
-# route started, every hold buffer routes the dirty nets again, as a stack sample showed
-# (GlobalRouter::updateDirtyRoutes under RepairHold::makeHoldDelay). The hold misses and route markers
-# stand until the repair runs outside the router.
-set eco_repair 0
+# Repair the routed database
+# The repair runs on the extracted parasitics with placement estimates for the nets that it changes.
+set eco_repair 1
 
 # Reasons for the scheduled pins
 # The own clock tree check prints them in the table of offsets.

@@ -28,12 +28,8 @@ set route_passes 64
 set eco_route_passes 64
 set eco_repair 1
 
-# Leave setup to the routed database's repair
-# Each buffer that repair adds on global route parasitics routes the changed nets again, and at the top
-# every such route also rechecked the overflow left at the partitions' right edges: the repair sat for
-# over two hours without a progress line, twice. Setup was +0.4 ps after the tree, so the top goes to
-# detailed routing unrepaired and is repaired on extracted parasitics afterwards.
-set global_route_repair 0
+# Repair setup and slew on the global route in three rounds
+set global_route_repair_rounds 3
 
 # Clock trunks
 # The clock pins lie on the die's edge, up to 260 um from the middle of their flops. A buffer every 60 um
