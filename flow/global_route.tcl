@@ -26,7 +26,7 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file $build/grt_congestion.rpt -verbose
 puts "global_route: done"
 
-# Repair setup, slew and hold on global route parasitics
+# Repair setup and slew on global route parasitics
 # The repair reads the global route's parasitics from a SPEF over placement estimates, so that it
 # estimates only the nets that it changes, and the incremental route takes them all at its end. With the
 # global route itself as the source, every buffer routed the changed nets again and rechecked the whole
@@ -36,9 +36,10 @@ puts "global_route: done"
 # repair therefore runs in rounds, each on the route that the last one left, and keeps the buffers on
 # long wires: in T21 one round removed 20 buffers and ended at -19.5 ps on its estimates, and the global
 # route then read -166.5 ps.
-# A level that sets a hold margin repairs hold here too. A hold repair on the routed database moves cells
-# among the routed wires, and its detailed route then took as long as the first one (run P18: 22,733
-# markers after its first pass and 8,761 after its second).
+# Hold stays with the tree's repair and the routed database's. Repaired here with 5 ps to spare (run
+# P20), the partition's 1,980 hold buffers found room only up to 41.5 um from their pins beside the
+# packed replay FIFO, chains of them landed on the store link's setup paths, and setup fell from
+# -105.7 ps to -141.7 ps with 5,733 ps of TNS.
 # Both ends of the incremental route allow congestion, since the end stops on any overflow (GRT-0232)
 # unless the start allowed it too.
 for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
@@ -56,9 +57,6 @@ for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
   }
   repair_design
   repair_timing -setup -skip_buffer_removal
-  if {[info exists global_route_hold_margin]} {
-    repair_timing -hold -hold_margin $global_route_hold_margin
-  }
   detailed_placement -incremental
   global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $build/grt_congestion_repair.rpt

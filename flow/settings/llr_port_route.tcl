@@ -11,10 +11,8 @@ set route_layers M2-M5
 set route_threads 12
 
 # Repair on the global route
-# One round serves the partition, whose nets are short. Hold is repaired there too, with the routed
-# database's 5 ps margin.
+# One round serves the partition, whose nets are short.
 set global_route_repair_rounds 1
-set global_route_hold_margin 5
 
 # Detailed route passes
 # The route stops after 30 passes: in run P14 its markers fell from 36,077 to 74 in 19 passes (2 h 50 min)
