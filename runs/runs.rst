@@ -411,3 +411,117 @@ where the stage reached has none yet. The records named in the last column give 
      - same run: final database, GDS and whole signoff run on the flow and configuration of 285d3e2,
        without repair (the ECO's hold repair stalled inside the incremental route); SS setup in func,
        FF hold; slew 519 pins over 200 ps; IR 0.54% on VDD
+   * - P16
+     - llr_port
+     - ECO repair (legalization failed)
+     - -84.1
+     -
+     - -62.5
+     - 0
+     - 15
+     - 9,863
+     - flow of f7c159b with the SPEF read for each corner and placement estimates for the changed
+       nets, on P15's routed database (figures before repair, as signoff's); hold at 10 ps margin
+       added 3,382 buffers (2.3% of area), and five cells found no site (DPL-0036); record
+       "Partition: extracted timing at every corner and the repair on the routed database"
+   * - P17
+     - llr_port
+     - ECO incremental global route (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - hold at 5 ps margin, 2,189 buffers; a full legalization took 10,714 nets' wires, and the
+       incremental route sat over 25 minutes in maze routing
+   * - P18
+     - llr_port
+     - ECO detailed route (stopped)
+     - +10.1
+     -
+     - +5.0
+     -
+     - 8,761
+     -
+     - flow of c7ce9d8: repair to +10.1 ps setup and 5 ps hold on its estimates, 1,946 nets routed
+       again; the detailed route had 22,733 and 8,761 markers after two passes, as far from clean as
+       the first route, and was stopped
+   * - P19
+     - llr_port
+     - ECO detailed route (stopped)
+     - +10.1
+     -
+     - +5.0
+     -
+     - 8,583
+     -
+     - P18 with the guides of untouched nets cleared: 23,453 and 8,583 markers after two passes, no
+       change; stopped in the third pass
+   * - P20
+     - llr_port
+     - global route (stopped)
+     - -141.7
+     - -5,733.3
+     - +3.0
+     - 0
+     -
+     - 9,944
+     - flow of d3df06f on P15's tree: hold repaired on the global route too (1,980 buffers, 7.90% hold
+       buffer area); from -105.7 ps before repair to -141.7 ps after, through chains of hold buffers
+       on the store link; stopped before its detailed route
+   * - T20
+     - llr_top
+     - clock tree
+     - -7.3
+     -
+     - -45.2
+     -
+     -
+     - 7,713
+     - flow of f7c159b (T16's scripts) on P15's final abstract; core clock flops at 781.3 ps mean,
+       scheduled pins within 11.2 ps, 5,539 hold buffers; record "Top: the global route on the
+       partition's final abstract, and its repair"
+   * - T20
+     - llr_top
+     - global route
+     - -165.3
+     - -2,509.7
+     - -131.9
+     - 291
+     -
+     - 7,713
+     - same run, no repair on the global route; 197 of the overflowing edges on M6, at the partitions'
+       right edges; 991 slew misses
+   * - T21
+     - llr_top
+     - global route
+     - -166.5
+     - -1,805.0
+     - -131.9
+     - 291
+     -
+     -
+     - T20's tree, one round of repair on the route's SPEF over placement estimates (520 buffers,
+       20 removed); the repair ended at -19.5 ps on its own estimates
+   * - T22
+     - llr_top
+     - global route
+     - -140.6
+     - -1,642.5
+     - -131.9
+     - 291
+     -
+     -
+     - T21 with the buffers kept
+   * - T23
+     - llr_top
+     - global route
+     - -141.4
+     - -706.8
+     - -131.9
+     - 291
+     -
+     - 7,838
+     - flow of d3df06f: three rounds; 340 slew misses; hold buffers 7,352 (6.84%), SLVT 1.56%; worst
+       path across one link wire routed about 330 um for 130 um

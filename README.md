@@ -19,8 +19,8 @@ both levels, the model checking and the design review.
 The design is **not signed off**. The partition, `llr_port`, is routed and streamed to GDS, and its
 first whole `signoff run` is on record (P15, see below), with its misses listed in `signoff/pending`.
 The top, `llr_top`, has a clock tree that meets its schedule, with its insertion delay over the
-target, and a global route that overflows at the partitions' right edges; its detailed route has not
-ended, and no whole `signoff run` of the top has been made. The figures come from the runs
+target, and a global route that overflows at the partitions' right edges and misses setup; it has no
+detailed route, and no whole `signoff run` of the top has been made. The figures come from the runs
 recorded in [runs/](runs/runs.rst), each named there with the commit of its flow. Figures that rest
 on the SRAMs' typical-only Liberty are estimates.
 
@@ -30,12 +30,12 @@ review finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -84.1 ps in signoff on the routed partition, 83 endpoints (P15); top: +0.4 ps after the tree on placement parasitics, -95.2 ps on global route parasitics without repair (T16) | flow reports, estimates |
-| Hold at SS and FF | partition: -64.1 ps at FF and -61.0 ps at SS in signoff (P15), no repair after the tree; top: -51.2 ps after the tree's repair (T16), at the `sw{n}_rx_tready` inputs | flow reports, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 363.2 ps mean, 470.8 ps latest, skew 158.6 ps at SS on the routed partition (P15); top: 784.0 ps mean at SS (T16; 785 ps mean, 851 ps latest in T14), skew not yet measured by the own check | `make clock-tree` on signoff's extraction of P15; `cts_schedule.txt` and `cts_latency.txt` of T14 and T16 |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 19.4 ps on the routed partition (P15, index macros -93.1 to -60.6 ps against -80 ps); top: every bank and partition clock pin within 12.9 ps (T16) | `cts_schedule.txt`, own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.50%, 8,794 buffers (final database of P15); top: 5.79%, 6,030 buffers (T16) | `make hold-buffers-port hold-buffers-top`: the partition's final database, the top's global route database |
-| SLVT at most 28% of cells | partition: 3.49% (final database of P15); top: 1.28% (T16) | `make slvt-port slvt-top` on the same databases |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -84.1 ps in signoff on the routed partition, 83 endpoints (P15), which the flow now reads too; top: -141.4 ps on global route parasitics after three rounds of repair (T23) | signoff, flow reports, estimates |
+| Hold at SS and FF | partition: -64.1 ps at FF and -61.0 ps at SS in signoff (P15), no repair after the tree; top: -45.2 ps after the tree's repair (T20), -131.9 ps on global route parasitics at partition 0's `scan_in[8]` (T23) | signoff, flow reports, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 363.2 ps mean, 470.8 ps latest, skew 158.6 ps at SS on the routed partition (P15); top: 781.3 ps mean at SS (T20; 784.0 ps in T16, 851 ps latest in T14), skew not yet measured by the own check | `make clock-tree` on signoff's extraction of P15; `cts_schedule.txt` and `cts_latency.txt` of T14 and T20 |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 19.4 ps on the routed partition (P15, index macros -93.1 to -60.6 ps against -80 ps); top: every bank and partition clock pin within 11.2 ps (T20) | `cts_schedule.txt`, own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.50%, 8,794 buffers (final database of P15); top: 6.84%, 7,352 buffers (T23) | `make hold-buffers-port hold-buffers-top`: the partition's final database, the top's global route database |
+| SLVT at most 28% of cells | partition: 3.49% (final database of P15); top: 1.56% (T23) | `make slvt-port slvt-top` on the same databases |
 | Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P15, estimate); top: not measured | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
@@ -57,35 +57,41 @@ brings the partition near 25,000. Its core is therefore 126 x 126 um, not 95 x 9
 outline grew with it.
 
 The partition's detailed route (P15) stops after 30 passes with 15 markers, ten of them at the upper
-right corner of an index macro, after 3 hours 21 minutes on twelve threads. Its repair on the routed
-database stalls inside the incremental route (every hold buffer reroutes the changed nets), so the
-routed database goes to signoff unrepaired. Its first whole `signoff run` ends in SIGNOFF FAIL: it
-passes 21 checks (among them bench, coverage, mutants, gatesim, equiv, crossings, grid, power, IR,
-DRC, sdc, constrained and exceptions) and misses setup by 84.1 ps, hold by 64.1 ps at FF, the 200 ps
-slew limit on 519 pins, the port registers' clock skew (107.7 ps against 50 ps), the routing check on
-the router's 15 markers and LVS on two of them (shorts). Its structure miss, 16 unread write-data
-bits, is now listed in the configuration with its reason. The own checks on its final netlist pass scan shift,
-hold-buffer area (6.50%) and SLVT share (3.49%); flat timing and the clock tree check miss (skew 158.6
-ps at SS). The record "Partition: routed database, GDS and the first whole signoff run" has the
-figures, and `signoff/pending` lists every miss.
+right corner of an index macro, after 3 hours 21 minutes on twelve threads. Its first whole `signoff
+run` ends in SIGNOFF FAIL: it passes 21 checks (among them bench, coverage, mutants, gatesim, equiv,
+crossings, grid, power, IR, DRC, sdc, constrained and exceptions) and misses setup by 84.1 ps, hold by
+64.1 ps at FF, the 200 ps slew limit on 519 pins, the port registers' clock skew (107.7 ps against 50
+ps), the routing check on the router's 15 markers and LVS on two of them (shorts). Its structure miss,
+16 unread write-data bits, is now listed in the configuration with its reason. The own checks on its
+final netlist pass scan shift, hold-buffer area (6.50%) and SLVT share (3.49%); flat timing and the
+clock tree check miss (skew 158.6 ps at SS). The record "Partition: routed database, GDS and the first
+whole signoff run" has the figures, and `signoff/pending` lists every miss.
+
+The flow had read P15's routed partition as met because its extraction annotated only one corner;
+it now reads each corner from the SPEF and agrees with signoff. A repair of that database on the
+extracted SPEF (81 slew buffers, setup to +10.1 ps, 2,189 hold buffers) took ten minutes, but its
+detailed route started over at 22,733 markers and was stopped. A hold repair on the global route
+instead (P20) broke setup (-141.7 ps), because the new buffers landed far from their pins beside the
+packed replay FIFO. Most of the hold misses come from the FIFO entries' clock, which arrives up to
+107.7 ps after the mean, so the tree is the next fix. The shift mode's reset paths are gone: the reset
+pins are held deasserted through the shift, as the tester holds them. The record "Partition: extracted
+timing at every corner and the repair on the routed database" has the runs (P16 to P20).
 
 The top's clock tree completes with its schedule met: every bank and partition clock pin within
-12.9 ps of its target, setup +0.4 ps and hold -51.2 ps after repair (T16, placement parasitics). Each
-partition's clock pins and each bank's get a trunk of buffers of their own from the port, because they
-lie beyond reach of the flops' trees. Its insertion delay is over the target: 784 ps mean, since the
-trunk to partition 0's clock pin takes about 490 ps from the core clock port at the band's edge, and
-the partition adds 303 ps. The PCS word registers now stand by the notch's PCS edge and `test_mode` is
-buffered, which took those nets off the slew misses, though 435 pins still exceed the limit. The
-global route overflows on 178 edges at the partitions' right edges (T16), where each M4 pin's gcell
-lies under the partition's obstruction. Repair on global route parasitics does not finish at the top,
-so the top goes to detailed routing unrepaired and its repair is left to the stage on the routed
-database. The top's detailed route had 23,545 violations after its first pass (74 minutes on eight
-threads, 33 GB) and was stopped there, and no `signoff run` of the top has been made. The
-record "Top clock tree: insertion, skew and the clock pins" gives the figures and the next steps.
+11.2 ps of its target, setup -7.3 ps and hold -45.2 ps after repair (T20, on P15's final abstract,
+placement parasitics). Each partition's clock pins and each bank's get a trunk of buffers of their own
+from the port, because they lie beyond reach of the flops' trees. Its insertion delay is over the
+target: 781 ps mean, since the trunk to partition 0's clock pin takes about 490 ps from the core clock
+port at the band's edge, and the partition adds 308 ps. The global route overflows on 291 edges at the
+partitions' right edges. Repair on the global route runs again at the top, on a SPEF of the route, in
+three rounds: TNS went from -2,509.7 ps to -706.8 ps, but the worst path stays at -141.4 ps across a
+store link wire that the route takes 330 um around for 130 um (T23). The top is therefore not yet
+detail-routed (T16's attempt had 23,545 violations after its first pass), and no `signoff run` of the
+top has been made. The records "Top clock tree: insertion, skew and the clock pins" and "Top: the
+global route on the partition's final abstract, and its repair" give the figures and the next steps.
 Trials with the core clock port in the column's middle channel (T17 to T19) cut the hold buffers to
 a third and cleared the hold miss, but the insertion stayed at 634 to 734 ps and the banks' offsets
-missed; the record "Top clock: the core clock port in the column's middle channel" explains why, and
-the flow stays at T16's scripts.
+missed; the record "Top clock: the core clock port in the column's middle channel" explains why.
 
 ## Tools
 
