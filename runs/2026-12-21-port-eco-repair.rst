@@ -134,6 +134,34 @@ Left open
 - Port-register skew and clock slew need the tree: the replay FIFO's entry registers hang on gated
   branches whose second level reaches across the FIFO (53.8 fF on one branch net at SS and a leaf
   buffer 155.7 ps late behind it in P15), so their clock arrives up to 107.7 ps after the mean. The
-  same lateness makes most of the hold misses on ``st_rd_data`` and on the chains' SI pins.
+  same lateness makes most of the hold misses on ``st_rd_data`` and on the chains' SI pins. The tree
+  stage saw it as 33 ps (latest entry at 393.9 ps against a mean of 360.9 ps on placement estimates).
+  An uncommitted global route of P15's tree with the clock nets on M4 and M5 alone (P21) put the latest
+  entry at 466.5 ps against 490.5 ps with M2 to M5, and setup at -133.3 ps against -105.7 ps, so the
+  clock nets' layers alone are not the fix. An uncommitted tree built for M3's clock wire resistance
+  instead of M5's (P22) did not help either. On the global route of each tree (probe of the arrival at every
+  core clock flop):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Tree
+       - Flop mean (ps)
+       - Latest entry (ps)
+       - Flops over mean + 50 ps
+       - Setup / hold (ps)
+     * - P15's, clock wires as M5
+       - 381.2
+       - 490.5
+       - 303
+       - -105.7 / -65.5
+     * - P22, clock wires as M3
+       - 381.2
+       - 521.4
+       - 280
+       - -38.7 / -91.1
+
+  On placement estimates the two trees had their latest entries at 415.9 and 421.6 ps, so most of the
+  lateness appears only once the clock nets are routed.
 - Repairing that lateness with hold buffers costs area: P20's 1,980 took the partition's hold-buffer
   area from 6.50% to 7.90% (own check on its global route database), against the 8% limit.

@@ -470,6 +470,28 @@ where the stage reached has none yet. The records named in the last column give 
      - flow of d3df06f on P15's tree: hold repaired on the global route too (1,980 buffers, 7.90% hold
        buffer area); from -105.7 ps before repair to -141.7 ps after, through chains of hold buffers
        on the store link; stopped before its detailed route
+   * - P21
+     - llr_port
+     - global route
+     - -133.3
+     -
+     - -44.2
+     -
+     -
+     -
+     - uncommitted trial on P15's tree: clock nets on M4 and M5 alone; latest replay FIFO entry at
+       466.5 ps against 490.5 ps with M2 to M5 (P15's tree routed the same way: -105.7 / -65.5 ps)
+   * - P22
+     - llr_port
+     - global route
+     - -38.7
+     -
+     - -91.1
+     -
+     -
+     -
+     - uncommitted trial: tree built for M3's clock wire resistance; flops at 381.2 ps mean, latest
+       entry 521.4 ps, 280 flops over the mean plus 50 ps (P15's tree: 303); not kept
    * - T20
      - llr_top
      - clock tree
