@@ -75,5 +75,6 @@ Left open
 
 - The top is not ready for detailed routing: the guidance is no overflow and timing nearly met, and
   T23 has 291 overflowing edges and -141.4 ps. Its detailed route was not started.
-- Why the repair leaves the detoured link wire alone was not found. The buffering of the long links,
+- Why the repair leaves the detoured link wire alone was not found. In T23's third round
+  ``repair_design`` found 312 slew violations and inserted no buffer and resized no cell. The buffering of the long links,
   the end of the partition clock pins' trunks and the edge overflow are the next work.
