@@ -26,7 +26,6 @@ set route_layers M2-M7
 set route_threads 8
 set route_passes 64
 set eco_route_passes 64
-set eco_repair 1
 
 # Repair setup and slew on the global route in three rounds
 set global_route_repair_rounds 3
