@@ -7,6 +7,13 @@ beside the top's runs T20 to T23. None of them ended: P18 and P19 were stopped i
 routes and P20 before its own, so the partition's routed database of record is still P15's. Timing
 figures rest on the SRAMs' typical-only views: estimates.
 
+.. figure:: llr_port_final.png
+   :width: 400
+
+   The routed partition of run P15, whose database P16 to P19 repaired (drawn from its GDS, as in the
+   record "Partition: routed database, GDS and the first whole signoff run"). None of the runs here
+   wrote a routed database, so there is no newer picture.
+
 The slow corner had no wire parasitics
 --------------------------------------
 

@@ -15,6 +15,13 @@ partition clock pin within 11.2 ps of its target, and after the tree's repair se
 hold -45.2 ps, with 5,539 hold buffers and RSZ-0064 (not every hold check met). Insertion stays over
 the 600 ps target, and ``llr_top_clock_tree`` stays on the pending list.
 
+.. figure:: llr_top_place.png
+   :width: 300
+
+   The top as placed. T23's global route database draws this picture byte-identical at this size
+   (``flow/top/image.tcl``, 600 pixels wide), since the repair's buffers do not show at this scale and
+   the global route draws no wires.
+
 Global route
 ------------
 
