@@ -216,7 +216,9 @@ Power grid
 VDD and VSS straps alternate at half a pitch on each layer. Stacked vias connect M5 to M8 over the
 rows, over the banks' straps and onto the partitions' M5 power pins. The M5 to M8 stacks use a cut
 pitch of 0.078 um and the M8 to M9 vias one of 0.114 um, because the tool's default arrays break the
-V6 and V8 spacing rules. The top's signals route on M1 to M7. M8 and M9 carry the supplies alone.
+V6 and V8 spacing rules. Each M5 to M8 stack has at most 8 via rows: with a row for every 78 nm of
+the 1.6 um M8 strap, its M6 and M7 pads stood 1.536 um tall, against the deck's 640 nm limit on M6's
+width across its direction (run T28: 1,614 M6.W.2 markers). Eight rows give pads of 600 nm. The top's signals route on M1 to M7. M8 and M9 carry the supplies alone.
 
 The grid is fed from bumps on M9: 16 um pads at a pitch of 50 um for each net, with the VDD and VSS
 arrays offset by half a pitch in both directions (35 um between neighbouring bumps). Bumps whose pad

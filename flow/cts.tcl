@@ -69,10 +69,32 @@ if {[info exists clock_trunk_ports]} {
   }
   detailed_placement
   lappend tree_args -clk_nets $roots
+
+  # Hold the roots' drivers in place while the trees are built
+  # Before building, the tree builder clones the driver of each root net whose Steiner tree has a long
+  # edge, unless that driver is fixed, and hands each clone the loads past the edge. On the top (run T28)
+  # it cloned three PCS trunk buffers that way; one clone drove 68 loads against the fanout limit of 32
+  # with no tree below it. Fixed drivers keep every load on the root net, where the tree is built.
+  set held_drivers {}
+  foreach net_name $roots {
+    set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+      [$driver getInst] setPlacementStatus FIRM
+      lappend held_drivers [$driver getInst]
+    }
+  }
+  puts "cts: [llength $held_drivers] root drivers held in place"
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -balance_levels -dont_use_dummy_load {*}$tree_args
+if {[info exists held_drivers]} {
+  foreach inst $held_drivers {
+    $inst setPlacementStatus PLACED
+  }
+  set clones [llength [get_cells -quiet clone_*]]
+  puts "cts: $clones driver clones after the tree builder"
+}
 set_propagated_clock [all_clocks]
 if {[info exists clock_trunk_ports]} {
   # Buffer the long wires from the trunks to the region roots, and line the regions up

@@ -67,6 +67,9 @@ set m9_strap {1.6 8.0}
 set bank_strap {0.12 5.4}
 set cut_pitch_v6 0.078
 set cut_pitch_v8 0.114
+# Via rows in each stack from M5 to M8: 8 rows at 78 nm make M6 and M7 pads 600 nm tall, inside M6's
+# 640 nm, and not an even multiple of its minimum width of 32 nm (M6.W.3).
+set stack_rows 8
 
 # Scan
 # The partition's swap and stitch scripts serve the top too. The netlist's constants get tie cells of

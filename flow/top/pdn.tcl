@@ -8,6 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Run the mesh on M8 and M9 at half-pitch spacing between the nets, so that a bump pad always
 # lands on straps of its own net. The rows reach it through M5 straps and stacked vias.
+# A stack from M5 to M8 leaves pads on M6 and M7 the size of its via arrays. With one via row for
+# each 78 nm of the 1.6 um M8 strap, the M6 pads stood 1.536 um tall, against the deck's 640 nm for
+# M6 (run T28: 1,614 M6.W.2 markers). stack_rows rows stay under it.
 lassign $m5_strap m5_width m5_pitch
 lassign $m8_strap m8_width m8_pitch
 lassign $m9_strap m9_width m9_pitch
@@ -22,13 +25,13 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 # Drop stacked vias from M8 onto the partitions' M5 pins. The partition owns M1 to M5.
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows $stack_rows
 
 # Cross the banks' M4 rails with M5 straps and stack up to M8.
 lassign $bank_strap bank_width bank_pitch
@@ -37,7 +40,7 @@ define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE \
 add_pdn_stripe -grid bank -layer M5 -width $bank_width -pitch $bank_pitch \
   -spacing [expr {$bank_pitch / 2 - $bank_width}] -offset 1.0
 add_pdn_connect -grid bank -layers {M4 M5}
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows $stack_rows
 
 pdngen
 

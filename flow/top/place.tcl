@@ -12,16 +12,58 @@ set ::scan_en_free 1
 read_sdc $sdc_file
 set block [ord::get_db_block]
 
-# repair and legalize
-# test_mode is held at 0 by case analysis in the functional mode, and repair leaves such a net as it is.
-# It runs to all four partitions and to the top's reset synchronizers, so the case is lifted for the
-# repair and set again after it.
-# The PCS stage flops crowd the short rows along the notch, where the default reach of 500 sites and 100
-# rows left one unplaced (DPL-0036). Twice that reach places it.
+# buffer the ports, repair and legalize
+# A buffer at every port that switches: most of the top's ports run straight to a partition's pin
+# (run T28: 1,400 outputs driven by a partition's pin and 19 inputs that reach one with nothing
+# between), which leaves the port's load and drive to the partition. buffer_ports leaves the clock
+# ports to the tree.
+# test_mode is held at 0 by case analysis in the functional mode, and both buffer_ports and repair
+# leave such a net as it is. It runs to all four partitions and to the top's reset synchronizers, so
+# the case is lifted for both and set again after them.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# Space the PCS edge cells apart
+# Global placement moves the cells of each PCS port's net, and those between it and its register, 2 um
+# below the port's pin. Legalized as they were, port 0's filled the rows beside the notch's inner corner
+# to 84% of a 10 um bin (run T28), and 1,136 of the detailed route's 3,798 markers stood in that corner.
+# Two sites of padding on each side spread them along the rows for this legalization.
+set pcs_edge_cells {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^pcs[0-9]+_ctl_} [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 2 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [info exists pcs_edge_seen([$inst getName])]} continue
+        set pcs_edge_seen([$inst getName]) 1
+        lappend pcs_edge_cells $inst
+        if {[[$inst getMaster] isSequential]} continue
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] eq "SIGNAL"
+              && [llength [$other_net getITerms]] <= 3} {
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+# The placer's own command takes names, which the flat names' escaped brackets defeat, so the padding is
+# set on the database's instances.
+foreach inst $pcs_edge_cells {
+  dpl::set_padding_inst $inst 2 2
+}
+puts "place: [llength $pcs_edge_cells] PCS edge cells padded by two sites a side"
+# The PCS stage flops crowd the short rows along the notch, where the default reach of 500 sites and 100
+# rows left one unplaced (DPL-0036). Twice that reach places it.
 detailed_placement -max_displacement {1000 200}
 check_placement
 estimate_parasitics -placement
