@@ -149,3 +149,23 @@ Every trial that changed the gated trees inside the FIFO made them worse on the 
 because the FIFO's 4,096 entry flops and their read multiplexers fill its area, and any clock net
 there is routed around them. What is left is to change what the trees have to reach: the FIFO's
 placement density, or the entries' gates.
+
+Third set of trials
+-------------------
+
+Two more trials (2026-12-22) changed what the trees have to reach. Neither is kept.
+
+- P34 padded the FIFO's 4,422 cells by two sites a side (``set_placement_padding -instances``) ahead
+  of global placement and again ahead of legalization. Its placement stage gave exactly P15's
+  figures (-2.6 ps, 54,243 cells, 9,023.3 um2), so global placement does not read that padding, and
+  the run was stopped before its tree.
+- P35 gave each entry four clock gates, one for each 64-bit slice, in an uncommitted copy of the
+  RTL, and ran the partition from synthesis to the tree stage and the same global route probe. Each
+  slice's 1,024 flops lie in one part of the FIFO, so each gated tree has less to span. On the probe
+  the flops' mean was 402.7 ps, the latest entry 613.9 ps and 336 flops lay over the mean plus 50 ps,
+  with setup and hold at -110.6 and -155.1 ps (P26: 375.8, 487.5, 300, -37.9 and -70.6 ps). The
+  latest entry's clock passes a gate, ``u_replay_fifo.g_entry[7].g_slice[3].u_gate.u_icg``, that
+  takes 172.3 ps behind a balancing buffer which drives 34 fF of gate inputs, and then a slice tree
+  whose leaf net still leaves 164.4 ps of slew at the flop. The tree stage also left a scheduled pin
+  29.9 ps off its target, against 8 ps. More gates gave the tree builder more sinks with their own
+  delay to balance, and did not shorten the routed leaf nets inside the packed FIFO.

@@ -703,3 +703,33 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      - T28's tree stage with every clock net set do-not-touch ahead of its repair: the same result and the same three PCS trunk clones, the repair cloned nothing; not kept, stopped before its global route
+   * - P34
+     - llr_port
+     - placement
+     - -2.6
+     - -2.6
+     -
+     -
+     -
+     - 9,023.3
+     - P15's placement with the replay FIFO's cells padded by two sites a side: the same figures as P15, since global placement does not read the padding; stopped; record "Partition clock: the replay FIFO's gated trees"
+   * - P35
+     - llr_port
+     - global route probe
+     - -110.6
+     -
+     - -155.1
+     -
+     -
+     -
+     - uncommitted RTL with a clock gate for each 64-bit slice of each FIFO entry, from synthesis to the tree stage of the committed flow and the global route probe: latest entry 613.9 ps, 336 flops over the mean plus 50 ps; not kept; record "Partition clock: the replay FIFO's gated trees"
+   * - T31
+     - llr_top
+     - detailed route (stopped)
+     - -37.2
+     - -195.7
+     - -28.8
+     - 0
+     - 20,466
+     -
+     - flow of ec470f5 on P15's abstract: every switching port buffered, the roots' drivers held through the tree builder (0 clones), M5 to M8 stacks of 8 rows, PCS edge cells padded; figures of the global route after repair, and markers after the first pass; the machine was shut down in the second pass, so nothing was routed; record "Top: port buffers, the trunk clones, the grid's via stacks and a longer route"

@@ -33,10 +33,12 @@ set route_layers M2-M7
 # which reach the flops, on the signal layers.
 set route_clock_layers M5-M7
 # The top's first pass took 74 min on eight threads (run T16) and 54 min on twelve (T24), whose second
-# pass was heading for 65 min, so the top routes on thirteen threads and stops after two passes. The
-# markers left go to signoff's pending list.
+# pass was heading for 65 min, so the top routes on thirteen threads. route_passes is the router's last
+# pass, counted from 0. Stopped after pass 2 (run T28: 32, 35 and 9 minutes), 3,798 markers were left,
+# 1,136 of them in one corner; the later passes work on the markers alone, so the route runs to pass 5.
+# The markers left go to signoff's pending list.
 set route_threads 13
-set route_passes 2
+set route_passes 5
 set eco_route_passes 2
 
 # Leave the routed database unrepaired
