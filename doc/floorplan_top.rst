@@ -153,9 +153,12 @@ layer that routes away from its edge. Pins stand two tracks apart (0.096 um).
    * - ``pcs_clk{N}``, ``pcs_rst_n{N}``, ``pcs{N}_ctl_rx_*``, ``pcs{N}_ctl_tx_*``
      - Notch horizontal inner edge, M5
      - A quarter of the edge for each port, port 0 at the left, centred in its quarter, in that order.
-   * - ``core_clk``, ``core_rst_n``
+   * - ``core_clk``
      - Left edge, M4
-     - Between the partition column and the upper bank row, each with ten free pin places below it.
+     - In the middle of the column, in the channel between partitions 1 and 2.
+   * - ``core_rst_n``
+     - Left edge, M4
+     - Between the partition column and the upper bank row, with ten free pin places below it.
    * - ``scan_in[9N+8:9N]``, ``scan_out[9N+8:9N]``
      - Left edge, M4
      - Beside the upper edge of partition N, whose chains they carry, stacked upwards in the order of
@@ -169,8 +172,10 @@ layer that routes away from its edge. Pins stand two tracks apart (0.096 um).
 
 The PCS clocks and resets come from the SerDes quad in the notch, so they enter next to their port's
 PCS words, where the top's PCS register stages sit. The core clock and reset come from the switch
-core's tree on the switch side. They enter between the partitions and the banks, so that the tree's
-branches to both start from one point. The scan and test pins come from the same side.
+core's tree on the switch side. The reset enters between the partitions and the banks. The clock enters
+in the middle of the column, because each partition's clock pin must lead the top's flops by the
+partition's own insertion, and a port below the column put the top partition's pin about 600 um of
+trunk away. The scan and test pins come from the same side.
 
 A partition's scan pins lie on its upper edge, 14 um to 47 um from its left side (in its abstract,
 ``build/llr_port/llr_port.lef``). Its chain ports therefore enter beside that edge and reach their pins

@@ -478,8 +478,10 @@ The partitions' clock pins and the banks' clock pins are not hung on those trees
 ``core_clk`` pin lies on its upper edge and its ``pcs_clk`` pin on its lower edge, up to 660 um from
 the clock's port, beyond the reach of any tap, and the lower row of banks found only taps that arrive
 170 to 190 ps later than their offset. Each of these pins gets a trunk of its own instead: BUFx16f
-every 60 um from the port along its row, then along the channel beside the pin. Trunks that leave the
-port along the same row share their buffers up to where they part. The top's flops are delayed to the
+every 60 um from the port along its row, then along the channel beside the pin. The core clock port
+stands in the middle of the column, so the trunks to the band, the banks' and the band region's, first
+run down the switch strip to the gap above the band. Trunks that leave the port along the same row share
+their buffers up to where they part, and the channel region's root hangs on the trunk's stop nearest it. The top's flops are delayed to the
 longest trunk's arrival plus the partition's own mean insertion, and every trunk that arrives earlier than its target (the mean flop arrival plus the pin's offset)
 gets BUFx2 stages in front of its last buffer. A partition's flops then fall in line with the top's.
 

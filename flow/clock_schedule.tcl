@@ -75,6 +75,30 @@ proc clock_schedule_detach {plan} {
   return $detached
 }
 
+# Start a trunk's path at its clock port
+# A port listed in clock_band_ports enters beside the partition column, above the band. A trunk from it
+# to a point below the column runs first down the switch strip to the middle of the gap between the band
+# and the notch, and along that gap from there, because a straight leg would cross the partitions or the
+# notch. Returns the path's corners so far, the port first.
+proc clock_schedule_path_start {port_name x0 y0 y_target} {
+  if {![info exists ::clock_band_ports] || [lsearch -exact $::clock_band_ports $port_name] < 0} {
+    return [list [list $x0 $y0]]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set notch_y [expr {[[$blockage getBBox] yMin] / double($dbu)}]
+    }
+  }
+  set strip_x [expr {($x0 + $::switch_strip) / 2.0}]
+  set entry_y [expr {$notch_y - $::band_top_gap / 2.0}]
+  if {$y0 <= $entry_y || $y_target >= $entry_y} {
+    return [list [list $x0 $y0]]
+  }
+  return [list [list $x0 $y0] [list $strip_x $y0] [list $strip_x $entry_y]]
+}
+
 # Drive a clock from its pin to the middle of its flops
 # The port's driver can't carry a clock across the die, so a trunk of buffers runs from the pin toward
 # the flops' center of gravity, first along x and then along y, one buffer every spacing microns. The
@@ -97,12 +121,16 @@ proc clock_schedule_trunk {port_name master_name spacing} {
   set x1 [expr {$sum_x / $count}]
   set y1 [expr {$sum_y / $count}]
 
-  # Lay the stops along the two legs, the first at the pin
+  # Lay the stops along the legs, the first at the pin
+  set corners [clock_schedule_path_start $port_name $x0 $y0 $y1]
+  lassign [lindex $corners end] xs ys
+  lappend corners [list $x1 $ys] [list $x1 $y1]
   set stops [list [list $x0 $y0]]
-  set legs [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]]
-  foreach leg $legs {
-    lassign $leg xa ya xb yb
+  for {set leg 0} {$leg < [llength $corners] - 1} {incr leg} {
+    lassign [lindex $corners $leg] xa ya
+    lassign [lindex $corners [expr {$leg + 1}]] xb yb
     set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$length <= 0} continue
     set steps [expr {int($length / $spacing)}]
     for {set step 1} {$step <= $steps} {incr step} {
       set fraction [expr {$step * $spacing / $length}]
@@ -111,14 +139,17 @@ proc clock_schedule_trunk {port_name master_name spacing} {
   }
 
   # Put a buffer at each stop in front of all loads of the trunk's end
+  # Each stop's net is kept as a tap, so that a region's root can hang on the one nearest it.
   set net [get_nets $port_name]
   set index 0
+  set ::clock_trunk_taps($port_name) {}
   foreach stop $stops {
     set name clktrunk_${port_name}_[incr index]
     insert_buffer -buffer_cell $master_name -net $net -load_pins [get_pins -of_objects $net -filter "direction == input"] \
       -location $stop -buffer_name $name -net_name ${name}_net
     set driver [get_pins -of_objects $net -filter "direction == input"]
     set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == output"]]
+    lappend ::clock_trunk_taps($port_name) [list [get_full_name $net] {*}$stop]
   }
   puts [format "clock_schedule: %s trunk of %d buffers to (%.1f, %.1f)" $port_name [llength $stops] $x1 $y1]
   return [get_full_name $net]
@@ -168,12 +199,14 @@ proc clock_schedule_pin_trunks {detached ports masters master_name spacing} {
       set xc [expr {[$inst_box xMax] / double($dbu) + 4.0}]
       set xt $xc
     }
-    set corners [list [list $x0 $y0] [list $xc $y0] [list $xc $yt] [list $xt $yt]]
+    set corners [clock_schedule_path_start $clock $x0 $y0 $yt]
+    lassign [lindex $corners end] xs ys
+    lappend corners [list $xc $ys] [list $xc $yt] [list $xt $yt]
 
     # Lay a stop every spacing microns along the path, the first at the port and the last by the pin
     set stops [list [list $x0 $y0]]
     set carried 0.0
-    for {set leg 0} {$leg < 3} {incr leg} {
+    for {set leg 0} {$leg < [llength $corners] - 1} {incr leg} {
       lassign [lindex $corners $leg] xa ya
       lassign [lindex $corners [expr {$leg + 1}]] xb yb
       set length [expr {abs($xb - $xa) + abs($yb - $ya)}]

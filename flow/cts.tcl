@@ -53,10 +53,25 @@ if {[info exists clock_trunk_ports]} {
       lappend roots $trunk
       continue
     }
+    # Hang each further region's root on the trunk's stop nearest it
     foreach region $made($port) {
-      set root_input [[[ord::get_db_block] findInst [lindex $region 1]] findITerm A]
+      set root_inst [[ord::get_db_block] findInst [lindex $region 1]]
+      set root_input [$root_inst findITerm A]
       if {[$root_input getNet] eq "NULL"} {
-        $root_input connect [[ord::get_db_block] findNet $trunk]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [$root_inst getLocation] root_x root_y
+        set tap $trunk
+        set nearest 1e12
+        foreach entry $::clock_trunk_taps($port) {
+          lassign $entry tap_net tap_x tap_y
+          set distance [expr {abs($tap_x * $dbu - $root_x) + abs($tap_y * $dbu - $root_y)}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set tap $tap_net
+          }
+        }
+        $root_input connect [[ord::get_db_block] findNet $tap]
+        puts "cts: region root [lindex $region 1] on $tap"
       }
       lappend roots [lindex $region 2]
     }

@@ -733,3 +733,53 @@ where the stage reached has none yet. The records named in the last column give 
      - 20,466
      -
      - flow of ec470f5 on P15's abstract: every switching port buffered, the roots' drivers held through the tree builder (0 clones), M5 to M8 stacks of 8 rows, PCS edge cells padded; figures of the global route after repair, and markers after the first pass; the machine was shut down in the second pass, so nothing was routed; record "Top: port buffers, the trunk clones, the grid's via stacks and a longer route"
+   * - P36
+     - llr_port
+     - global route
+     - -21.3
+     - -858.2
+     - -70.6
+     - 0
+     -
+     -
+     - flow of 364d9b7 from the RTL (the build cache was lost): placement identical to P15, tree 0.6 / 0.5 ps; record "Partition routed on the current flow, and the top's core clock entry"
+   * - P36
+     - llr_port
+     - final, GDS
+     - -55.2
+     - -1,117.0
+     - -81.7
+     - 0
+     - 7
+     -
+     - detailed route 30 passes in 2 h 19 min on twelve threads; the ECO's repair and route stopped on DRT-1231 at 15,732 markers, so the ECO no longer repairs the partition and the final database is the routed one; 969 slew misses on the flow's extraction; record "Partition routed on the current flow, and the top's core clock entry"
+   * - T32
+     - llr_top
+     - global route
+     - -41.3
+     - -325.6
+     - -44.4
+     - 0
+     -
+     -
+     - committed flow (364d9b7) on P36's early views from its global route; core clock flops at 773.0 ps mean at the tree stage; record "Partition routed on the current flow, and the top's core clock entry"
+   * - T33
+     - llr_top
+     - global route
+     - -2.6
+     - -2.6
+     - -57.5
+     - 0
+     -
+     -
+     - T32 with the core clock port in the middle of the column and a soft blockage at the notch's inner corner; flops at 715.4 ps, set by the channel region hung on the trunk's end; record "Partition routed on the current flow, and the top's core clock entry"
+   * - T34
+     - llr_top
+     - global route
+     - -16.6
+     - -91.8
+     - -22.3
+     - 0
+     -
+     -
+     - T33 with each region root hung on the nearest trunk stop; flops at 718.3 ps for a lead of 683.8 ps set by the far banks; kept; record "Partition routed on the current flow, and the top's core clock entry"

@@ -29,9 +29,12 @@ set global_route_repair_rounds 1
 set route_passes 30
 set eco_route_passes 30
 
-# Repair the routed database
-# The repair runs on the extracted parasitics with placement estimates for the nets that it changes.
-set eco_repair 1
+# Leave the routed database unrepaired
+# The repair of P36's routed database (extracted parasitics, placement estimates for the nets that it
+# changes) was followed by a detailed route that started over at 15,732 markers and stopped on a scan
+# enable pin without an access point (DRT-1231), as P18's did. The partition's repair stays on the
+# global route until the ECO can route its changes incrementally.
+set eco_repair 0
 
 # Reasons for the scheduled pins
 # The own clock tree check prints them in the table of offsets.

@@ -56,6 +56,12 @@ set pin_groups {
   {^test_mode$           left              M4}
 }
 
+# The core clock enters in the channel below partition 1, in the middle of the column, since the
+# partitions' clock pins must lead the top's flops by the partitions' own insertion (about 300 ps). On
+# P36's early views the tree stage put the top's flops at 718.3 ps mean against 773.0 ps with the port
+# between the column and the band (runs T34 and T32); the far banks' trunks now set the lead.
+set core_clock_partition 1
+
 # Power grid
 # Straps are given as width and pitch in um. The stacked vias need wider cut pitches than the
 # tool's default arrays to meet the V6 and V8 spacing rules.
@@ -94,6 +100,10 @@ set scan_pin_partitions {36 1}
 
 # Placement
 set place_density 0.45
+
+# Keep-out for global placement at the notch's inner corner, in um to the left of the corner, to its
+# right, below it and above it.
+set corner_keepout {20.0 30.0 20.0 10.0}
 
 # Routing
 # Signals route up to M7, and M8 and M9 carry the supplies alone.

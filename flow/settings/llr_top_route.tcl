@@ -59,6 +59,11 @@ set clock_trunk_ports {core_clk pcs_clk0 pcs_clk1 pcs_clk2 pcs_clk3}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_spacing 60
 
+# Band entry
+# The core clock enters in the middle of the column, so its trunks to the band's flops and banks run
+# down the switch strip to the gap above the band first.
+set clock_band_ports {core_clk}
+
 # Clock pin trunks
 # The partitions' clock pins lie beyond reach of the top's trees: each PCS clock pin at the left of its
 # partition's lower edge, up to 660 um from its port on the notch's lower edge, and each core clock pin

@@ -37,6 +37,25 @@ for {set index 1} {$index < [llength $partitions]} {incr index} {
   puts [format "global_place: soft blockage over the channel at %.2f to %.2f um" [microns [$lower yMax]] [microns [$upper yMin]]]
 }
 
+# Keep global placement out of the notch's inner corner
+# Every store link to the banks under the notch turns there from the top channel into the gap above the
+# band, beside port 0's PCS pins. Port 3's write link, its bank control and their repair and hold buffers
+# filled that corner (run T31: 65 um2 of cells in the 10 um bin beside the corner), and the detailed route left 1,136 of its 3,798 markers there (T28). A soft
+# blockage keeps the links' registers out, and legalization may still put the PCS edge cells and buffers
+# there. On a global route (T32 against T33) the 20 by 15 um square at the corner fell from 149.1 to
+# 79.5 um2 of cells, and the densest 10 um bin of the band's gap from 65.7 to 63.7 um2, now 30 um to the
+# right, where port 3's bank write registers stand.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set notch [$blockage getBBox]
+  }
+}
+lassign $corner_keepout left right below above
+set blockage [odb::dbBlockage_create $block [expr {[$notch xMin] - [dbu $left]}] [expr {[$notch yMin] - [dbu $below]}] \
+  [expr {[$notch xMin] + [dbu $right]}] [expr {[$notch yMin] + [dbu $above]}]]
+$blockage setSoft
+puts [format "global_place: soft blockage over the notch's inner corner at (%.2f, %.2f)" [microns [$notch xMin]] [microns [$notch yMin]]]
+
 # place globally, driven by timing
 global_placement -timing_driven -density $place_density
 puts "global_place: done"

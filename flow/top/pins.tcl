@@ -93,6 +93,22 @@ proc scan_target {name} {
   return ""
 }
 
+# Place the core clock in the middle of the column
+# The core clock port enters in the channel below the partition that the settings name, so that its
+# trunks to the partitions' clock pins, which lead the top's flops by the partitions' own insertion, are
+# short. The band's trunks run down the switch strip from there.
+proc clock_target {name} {
+  if {$name ne "core_clk" || ![info exists ::core_clock_partition]} {
+    return ""
+  }
+  foreach inst $::partitions {
+    if {[regexp $::partition_pattern [$inst getName] -> number] && $number == $::core_clock_partition} {
+      return [expr {[microns [[$inst getBBox] yMin]] - $::partition_channel / 2.0}]
+    }
+  }
+  return ""
+}
+
 # sort the ports into groups
 set groups [dict create]
 foreach bterm [$block getBTerms] {
@@ -149,8 +165,11 @@ foreach side {left notch_vertical} {
     lassign $entry name layer port
     set target [partition_target [$block findBTerm $name] $port y]
     set scan_target [scan_target $name]
+    set clock_target [clock_target $name]
     if {$target ne ""} {
       lappend targeted [list $name $layer $target 0]
+    } elseif {$clock_target ne ""} {
+      lappend targeted [list $name $layer $clock_target 0]
     } elseif {$scan_target ne ""} {
       lappend targeted [list $name $layer {*}$scan_target]
     } else {
