@@ -25,6 +25,17 @@ routing, DRC, LVS, slack, clocks and levels stay open under pending rows (see be
 come from the runs recorded in [runs/](runs/runs.rst), each named there with the commit of its flow.
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
+The partition was routed again on the current flow (P36): 7 markers after 30 passes, setup -55.2 ps,
+hold -81.7 ps at FF and 969 slew misses on the flow's extraction, without repair of the routed
+database, whose ECO route stopped on DRT-1231. Its whole `signoff run` was started but had not ended
+when these figures were written, so the targets table and `signoff/pending` still give P15's signoff
+figures. A top run with the changes since T28 (T31: port buffers, held trunk drivers, 8-row via stacks,
+a longer route) was stopped by a machine shutdown in its detailed route. The core clock port now
+enters in the middle of the partition column, which took the top's core clock flops from 773.0 to
+718.3 ps mean at the tree stage on P36's early views (T32 against T34, global route only). The top has
+not been routed with these changes. The record "Partition routed on the current flow, and the top's
+core clock entry" has the figures.
+
 RTL freeze: the RTL is frozen at commit 1628d15, the last commit that changed `rtl/`. The runs of
 this release called for no RTL change. From here on, an RTL change needs a reason from a report, a
 review finding or a failing test.
