@@ -131,3 +131,20 @@ Not run
 None of T32 to T34 was routed in detail, so the corner's effect on the route markers is not known. The
 top has not been built on P36's final views. The first part of P36's whole signoff run is recorded in
 the run table; what it did not reach in this session is listed there.
+
+P36's whole signoff run
+-----------------------
+
+``signoff run signoff/llr_port.toml --record`` on P36 (1,991 s) ended in SIGNOFF OPEN: 22 checks
+passed, and routing, lvs, slack, clocks and electrical stay open under their pending rows, whose texts
+still give P15's figures. Its own lines::
+
+   slack        setup/func/SS -55.2 ps, replay FIFO read pointer to mac_tx_tdata[239], 85 endpoints
+                hold/func/SS -67.1 ps, sw_tx_tdata[216] to u_tx_skid.entry_data[250], 182 endpoints
+   electrical   slew/func/SS 969 pins over 200 ps (worst 505.8 ps)
+   clocks       port skew at SS 103.3 ps (at most 50), clock slew at TT 191.3 ps on u_tx_skid
+   routing      7 markers, at the index and bitmap macros' corners
+   lvs          1 short, VDD to net4020 on M4 beside the odd index macro
+
+The own checks on its final database pass: scan shift of 9 chains, hold buffers 6.44% (8,648
+buffers), SLVT 3.48%. Flat timing and the clock tree check were not run on P36.
