@@ -129,15 +129,15 @@ Not run
 -------
 
 None of T32 to T34 was routed in detail, so the corner's effect on the route markers is not known. The
-top has not been built on P36's final views. The first part of P36's whole signoff run is recorded in
-the run table; what it did not reach in this session is listed there.
+top has not been built on P36's final views. Flat timing and the flat clock tree check were not run
+on P36.
 
 P36's whole signoff run
 -----------------------
 
 ``signoff run signoff/llr_port.toml --record`` on P36 (1,991 s) ended in SIGNOFF OPEN: 22 checks
-passed, and routing, lvs, slack, clocks and electrical stay open under their pending rows, whose texts
-still give P15's figures. Its own lines::
+passed, and routing, lvs, slack, clocks and electrical stay open under their pending rows, now
+rewritten with P36's figures. Its own lines::
 
    slack        setup/func/SS -55.2 ps, replay FIFO read pointer to mac_tx_tdata[239], 85 endpoints
                 hold/func/SS -67.1 ps, sw_tx_tdata[216] to u_tx_skid.entry_data[250], 182 endpoints
@@ -148,3 +148,8 @@ still give P15's figures. Its own lines::
 
 The own checks on its final database pass: scan shift of 9 chains, hold buffers 6.44% (8,648
 buffers), SLVT 3.48%. Flat timing and the clock tree check were not run on P36.
+
+.. figure:: llr_port_p36.png
+   :width: 300
+
+   P36's final GDS (``flow/picture.py``).

@@ -783,3 +783,13 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      - T33 with each region root hung on the nearest trunk stop; flops at 718.3 ps for a lead of 683.8 ps set by the far banks; kept; record "Partition routed on the current flow, and the top's core clock entry"
+   * - P36
+     - llr_port
+     - signoff
+     - -55.2
+     -
+     - -72.6
+     - 0
+     - 7
+     - 9,788.0
+     - same run: whole signoff run with --record, SIGNOFF OPEN, 22 passed; open routing, lvs (1 short), slack, clocks (port skew 103.3 ps), electrical (969 slew misses); hold buffers 6.44%, SLVT 3.48%, scan passes; record "Partition routed on the current flow, and the top's core clock entry"

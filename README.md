@@ -27,9 +27,11 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The partition was routed again on the current flow (P36): 7 markers after 30 passes, setup -55.2 ps,
 hold -81.7 ps at FF and 969 slew misses on the flow's extraction, without repair of the routed
-database, whose ECO route stopped on DRT-1231. Its whole `signoff run` was started but had not ended
-when these figures were written, so the targets table and `signoff/pending` still give P15's signoff
-figures. A top run with the changes since T28 (T31: port buffers, held trunk drivers, 8-row via stacks,
+database, whose ECO route stopped on DRT-1231. Its whole `signoff run` (P36, flow of 5f0d18a) ends in
+SIGNOFF OPEN: 22 checks pass, and routing (7 markers), LVS (1 short), slack (-55.2 ps setup, -72.6 ps
+hold at FF), clocks (port skew 103.3 ps) and electrical (969 slew misses) stay open. `signoff/pending`
+gives P36's figures; the targets table below still gives P15's, and the flat timing and clock tree
+checks were not run on P36. A top run with the changes since T28 (T31: port buffers, held trunk drivers, 8-row via stacks,
 a longer route) was stopped by a machine shutdown in its detailed route. The core clock port now
 enters in the middle of the partition column, which took the top's core clock flops from 773.0 to
 718.3 ps mean at the tree stage on P36's early views (T32 against T34, global route only). The top has
