@@ -6,6 +6,7 @@ set build $::env(BUILD)
 source $root/flow/level.tcl
 read_db $build/route.odb
 level_setup
+source $root/flow/settings/${level}_eco.tcl
 set_thread_count $route_threads
 level_constraints
 
@@ -119,18 +120,34 @@ global_route -end_incremental -allow_congestion -congestion_iterations $route_co
 # Route the touched nets and the markers left by the detailed route
 # A pin that the router finds without an access point stops it (DRT-1231) even on a net that the repair
 # left alone. Such a net loses its wires too, gets guides from an incremental global route, and the
-# route starts again, at most three times.
+# route starts again, at most three times. The error that the router raises carries only its code
+# (run P36: "DRT-1231"), so the pin is read from the router's log, which is copied to a file.
+proc eco_find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1} message]} {
+  set route_log $build/eco_route_$attempt.log
+  if {![catch {tee -file $route_log {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_route_passes \
+      -verbose 1}} message]} {
     break
   }
-  set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $message]
+  set channel [open $route_log]
+  set pins [regexp -all -inline -line {Pin (\S+)/(\S+) does not have access point} [read $channel]]
+  close $channel
   if {$attempt == 3 || [llength $pins] == 0} {
     error "eco: detailed route stopped: $message"
   }
   global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
   foreach {match inst_name term_name} $pins {
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    set inst [eco_find_inst $block $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: the router names $inst_name, which is not in the database"
+    }
+    set net [[$inst findITerm $term_name] getNet]
     puts "eco: no access point for $inst_name/$term_name, routing [$net getName] again"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -67,7 +67,8 @@ place_INPUTS := $(PORT_BUILD)/stitch.odb $(PORT_SDC)
 cts_INPUTS := $(PORT_BUILD)/place.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl flow/clock_schedule.tcl
 grt_INPUTS := $(PORT_BUILD)/cts.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl
 route_INPUTS := $(PORT_BUILD)/grt.odb $(PORT_ROUTE_SETTINGS) flow/level.tcl
-eco_INPUTS := $(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl flow/extract.tcl
+eco_INPUTS := $(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/settings/llr_port_eco.tcl flow/level.tcl \
+  flow/extract.tcl
 final_INPUTS := $(PORT_BUILD)/eco.odb $(PORT_SDC) $(PORT_ROUTE_SETTINGS) flow/level.tcl
 floorplan_SCRIPT := flow/port/floorplan.tcl
 pins_SCRIPT := flow/port/pins.tcl

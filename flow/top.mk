@@ -103,7 +103,8 @@ $(TOP_BUILD)/route.hash: flow/detail_route.tcl flow/level.tcl $(TOP_COMMON) $(TO
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
 	$(call top_stage_run,flow/detail_route.tcl,route,$(TOP_ROUTE_CPUS))
 
-$(TOP_BUILD)/eco.hash: flow/eco.tcl flow/level.tcl flow/extract.tcl $(TOP_COMMON) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) \
+$(TOP_BUILD)/eco.hash: flow/eco.tcl flow/level.tcl flow/extract.tcl $(TOP_COMMON) $(TOP_ROUTE_SETTINGS) \
+    flow/settings/llr_top_eco.tcl $(TOP_SDC) \
     $(TOP_BUILD)/route.odb $(TOP_PORT_LIBS) top-hash-check
 	$(top_hash)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash

@@ -23,18 +23,9 @@ set global_route_repair_rounds 1
 
 # Detailed route passes
 # The route stops after 30 passes: in run P14 its markers fell from 36,077 to 74 in 19 passes (2 h 50 min)
-# and only from 74 to 32 in the next eight, so the last few are left to the ECO stage. The ECO's route
-# gets as many passes, because after a repair of 2,189 hold buffers it began as far from clean as the
-# first route (run P18: 22,733 markers after its first pass).
+# and only from 74 to 32 in the next eight, so the last few are left to the ECO stage
+# (flow/settings/llr_port_eco.tcl).
 set route_passes 30
-set eco_route_passes 30
-
-# Leave the routed database unrepaired
-# The repair of P36's routed database (extracted parasitics, placement estimates for the nets that it
-# changes) was followed by a detailed route that started over at 15,732 markers and stopped on a scan
-# enable pin without an access point (DRT-1231), as P18's did. The partition's repair stays on the
-# global route until the ECO can route its changes incrementally.
-set eco_repair 0
 
 # Reasons for the scheduled pins
 # The own clock tree check prints them in the table of offsets.

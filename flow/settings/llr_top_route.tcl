@@ -39,13 +39,6 @@ set route_clock_layers M5-M7
 # The markers left go to signoff's pending list.
 set route_threads 13
 set route_passes 5
-set eco_route_passes 2
-
-# Leave the routed database unrepaired
-# A repair of the partition's routed database made its detailed route start over (run P18), which at
-# the top costs more than the route itself. The top's repair stays on the global route until its route
-# is clean.
-set eco_repair 0
 
 # Repair setup and slew on the global route in three rounds
 set global_route_repair_rounds 3
