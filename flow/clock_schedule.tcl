@@ -656,3 +656,84 @@ proc clock_schedule_balance_regions {clock_name made tolerance_ps master_name ro
     detailed_placement
   }
 }
+
+# The first driver above a clock buffer chain: a clock gate, a port's net or a cell that is no buffer
+proc clock_schedule_tree_source {net} {
+  set seen 0
+  while {$seen < 64} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [$inst getName]
+    }
+    incr seen
+  }
+  error "clock_schedule: no source found above [$net getName]"
+}
+
+# Move flops that lie far from their leaf buffer to a nearer leaf of the same tree
+# The tree builder's sink clusters reach up to their diameter, so a flop that the placer left apart from
+# the rest of its cluster hangs on a leaf net that runs to it alone. Each flop more than reach_um from its
+# leaf buffer moves to the nearest leaf buffer below the same source (the same clock gate, or the same
+# ungated tree) that lies within half that distance and drives fewer than max_fanout pins. Returns the
+# number of flops moved.
+proc clock_schedule_near_leaves {reach_um max_fanout} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Leaf buffers: clock buffers that drive flops
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    set name [$driver_inst getName]
+    if {![info exists fanout($name)]} {
+      set fanout($name) [expr {[llength [$net getITerms]] - 1}]
+      set source($name) [clock_schedule_tree_source [[$driver_inst findITerm A] getNet]]
+      lappend by_source($source($name)) $driver_inst
+      lappend leaves $driver_inst
+    }
+    lappend sinks $iterm
+  }
+  set moved 0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set driver_inst [[$net getFirstOutput] getInst]
+    lassign [$inst getLocation] x y
+    lassign [$driver_inst getLocation] dx dy
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+    if {$distance <= $reach_um} continue
+    set best NULL
+    set best_distance [expr {$distance / 2.0}]
+    foreach candidate $by_source($source([$driver_inst getName])) {
+      if {$fanout([$candidate getName]) >= $max_fanout} continue
+      lassign [$candidate getLocation] cx cy
+      set candidate_distance [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]
+      if {$candidate_distance < $best_distance} {
+        set best $candidate
+        set best_distance $candidate_distance
+      }
+    }
+    if {$best eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr fanout([$driver_inst getName]) -1
+    incr fanout([$best getName])
+    incr moved
+    puts [format "clock_schedule: [$inst getName] from %.1f um to %.1f um of its leaf buffer" $distance $best_distance]
+  }
+  return $moved
+}

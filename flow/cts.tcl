@@ -111,6 +111,9 @@ if {[info exists held_drivers]} {
   puts "cts: $clones driver clones after the tree builder"
 }
 set_propagated_clock [all_clocks]
+if {[info exists cts_sink_reach_um]} {
+  puts "cts: [clock_schedule_near_leaves $cts_sink_reach_um $cts_sink_max_fanout] flops moved to nearer leaves"
+}
 if {[info exists clock_trunk_ports]} {
   # Buffer the long wires from the trunks to the region roots, and line the regions up
   repair_clock_nets -max_wire_length $clock_max_wire

@@ -11,6 +11,16 @@ set cts_cluster_diameter 30
 # buffers, are not segments that the builder buffers.
 set cts_buffer_distance 25
 
+# Flops far from their leaf buffer
+# A flop more than 12 um from its leaf buffer moves to the nearest leaf of the same gate or tree that has
+# fewer than 24 pins and lies within half that distance. The tree builder's clusters reach 30 um, and
+# on P36's global route a skid entry register 24 um from its leaf buffer had 183.9 ps of clock slew at
+# SS, where its cluster's others had about 63. On the same placement and global route probe, 104 flops
+# moved, and the clock pins over 60 ps of slew at SS fell from 54 to 13 (over 80 ps: from 10 to 4) and
+# the latest skid entry from 478.0 to 434.4 ps.
+set cts_sink_reach_um 12
+set cts_sink_max_fanout 24
+
 # Routing
 # Signals and clocks route on M2 to M5, and M1 carries the cell pins.
 set route_layers M2-M5
