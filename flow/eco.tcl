@@ -131,8 +131,8 @@ proc eco_find_inst {block name} {
 }
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build/eco_route_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_route_passes \
-      -verbose 1}} message]} {
+  set route_command [list detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1]
+  if {![catch {tee -file $route_log $route_command} message]} {
     break
   }
   set channel [open $route_log]
