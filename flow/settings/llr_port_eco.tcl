@@ -1,13 +1,19 @@
 # llr_port repair of the routed database
 # Read by the ECO stage alone, so that a change here does not route the partition again.
 
-# Repair the routed database
+# Leave the routed database unrepaired
 # The repair of P36's routed database (extracted parasitics, placement estimates for the nets that it
 # changes) was followed by a detailed route that reached 15,732 markers in its first pass and stopped on
 # a scan enable pin without an access point (DRT-1231), as P18's did. The stage's retry, which takes
 # such a pin's net off and routes it again, never ran: the error that the router raises carries only
 # its code, and the retry looked for the pin's name in it. It now reads the router's log.
-set eco_repair 1
+# On P37's routed database the repair took setup from -100.2 to +10.5 ps (67 cells resized) and hold
+# from -87.0 to +5.0 ps with 2,702 hold buffers, which the incremental legalization could not all
+# place (DPL-0036) and a wider search did. The route of the 2,532 nets that lost their wires then
+# left 72,913 markers after its first pass and 44,761 after its second (the first route: 34,207 and
+# 9,317), so it was stopped. The partition's repair stays off until the ECO moves only the cells that
+# it adds.
+set eco_repair 0
 
 # The ECO's route gets as many passes as the first route, because after a repair of 2,189 hold buffers
 # it began as far from clean as the first route (run P18: 22,733 markers after its first pass).
