@@ -793,3 +793,53 @@ where the stage reached has none yet. The records named in the last column give 
      - 7
      - 9,788.0
      - same run: whole signoff run with --record, SIGNOFF OPEN, 22 passed; open routing, lvs (1 short), slack, clocks (port skew 103.3 ps), electrical (969 slew misses); hold buffers 6.44%, SLVT 3.48%, scan passes; record "Partition routed on the current flow, and the top's core clock entry"
+   * - P37
+     - llr_port
+     - global route
+     - -56.3
+     - -1,290.8
+     - -80.4
+     - 0
+     -
+     -
+     - flow of 0d10833 from the RTL: P36's placement, and 104 flops moved to a nearer leaf buffer of their tree at the tree stage (0.6 / -0.1 ps); clock pins over 60 ps of slew at SS 13 (P36: 54); record "Partition: flops moved to nearer leaves, the routed database's repair, and the top on P37"
+   * - P37
+     - llr_port
+     - final, GDS
+     - -100.2
+     - -3,120.0
+     - -87.0
+     - 0
+     - 2
+     -
+     - detailed route 30 passes in 3,460 s on twelve threads (faster machine); the ECO's repair (setup +10.5 ps, 2,702 hold buffers) left 44,761 markers after two route passes and was stopped, so the final database is the routed one; 950 slew misses on the flow's extraction; same record
+   * - P37
+     - llr_port
+     - signoff
+     - -100.2
+     -
+     - -77.7
+     - 0
+     - 2
+     - 9,788.6
+     - same run: whole signoff run with --record, SIGNOFF OPEN, 23 passed (LVS clean); open routing (2 shorts), slack, clocks (port skew 122.2 ps, clock slew 89.5 ps), electrical (950 slew misses); hold buffers 6.44%, SLVT 3.48%, scan passes; flat timing -100.2 / -78.2 ps, clock tree skew 172.7 ps at SS; same record
+   * - T35
+     - llr_top
+     - final, GDS
+     - -76.0
+     - -1,972.6
+     - -75.1
+     - 0
+     - 27
+     -
+     - flow of 5f0d18a on P37's final views (first route of the T31 to T34 changes): tree stage -9.3 / -11.7 ps, global route -60.4 / -381.6 / -13.1 ps; detailed route six passes in 2,635 s on thirteen threads, 27 markers (T28: 3,798 after three); figures on the flow's extraction, 521 slew misses; record "Partition: flops moved to nearer leaves, the routed database's repair, and the top on P37"
+   * - T35
+     - llr_top
+     - signoff
+     - -76.0
+     -
+     - -78.9
+     - 0
+     - 27
+     - 7,688.8
+     - whole signoff run with --record, see the record for how it ended; slew 521 misses, 6 shorts, PCS clocks' port skew 77.6 ps, clock slew 139.8 ps, IR 1.75%; hold buffers 2.95%, SLVT 1.40%, scan and four-state simulation pass; flat timing -112.7 / -71.8 ps, core clock 646.3 ps mean, 213.7 ps skew; same record

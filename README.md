@@ -16,27 +16,25 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**. The partition, `llr_port`, is routed and streamed to GDS, and its
-first whole `signoff run` is on record (P15, see below), with its misses listed in `signoff/pending`.
-The top, `llr_top`, is routed and streamed to GDS on P15's partition (T28), with 3,798 markers left by
-a detailed route of three passes on a global route without overflow. Its whole `signoff run`, recorded
-in `runs/signoff.csv`, ends in SIGNOFF FAIL (T28): 22 checks pass, electrical and record fail, and
-routing, DRC, LVS, slack, clocks and levels stay open under pending rows (see below). The figures
-come from the runs recorded in [runs/](runs/runs.rst), each named there with the commit of its flow.
-Figures that rest on the SRAMs' typical-only Liberty are estimates.
+The design is **not signed off**. Both levels are routed and streamed to GDS on the current flow:
+the partition, `llr_port`, as P37, and the top, `llr_top`, as T35 on P37's partition. The figures come
+from the runs recorded in [runs/](runs/runs.rst), each named there with the commit of its flow, and
+every miss is listed in `signoff/pending`. Figures that rest on the SRAMs' typical-only Liberty are
+estimates.
 
-The partition was routed again on the current flow (P36): 7 markers after 30 passes, setup -55.2 ps,
-hold -81.7 ps at FF and 969 slew misses on the flow's extraction, without repair of the routed
-database, whose ECO route stopped on DRT-1231. Its whole `signoff run` (P36, flow of 5f0d18a) ends in
-SIGNOFF OPEN: 22 checks pass, and routing (7 markers), LVS (1 short), slack (-55.2 ps setup, -72.6 ps
-hold at FF), clocks (port skew 103.3 ps) and electrical (969 slew misses) stay open. `signoff/pending`
-gives P36's figures; the targets table below still gives P15's, and the flat timing and clock tree
-checks were not run on P36. A top run with the changes since T28 (T31: port buffers, held trunk drivers, 8-row via stacks,
-a longer route) was stopped by a machine shutdown in its detailed route. The core clock port now
-enters in the middle of the partition column, which took the top's core clock flops from 773.0 to
-718.3 ps mean at the tree stage on P36's early views (T32 against T34, global route only). The top has
-not been routed with these changes. The record "Partition routed on the current flow, and the top's
-core clock entry" has the figures.
+The partition's whole `signoff run` (P37, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 23
+checks pass, LVS among them, and routing (2 shorts at an index macro's corner), slack (-100.2 ps
+setup, -77.7 ps hold at FF), clocks (port skew 122.2 ps against 50 ps, clock slew 89.5 ps against
+60 ps at TT) and electrical (950 slew misses) stay open. The tree stage now moves flops that lie far
+from their leaf buffer to a nearer leaf of the same tree, which took the clock slew miss from 191.3 ps
+(P36) to 89.5 ps. The routed database is not repaired: the ECO's repair met setup and hold on its
+estimates with 2,702 hold buffers, but their route was far from converging after two passes and was
+stopped. The top's detailed route left 27 markers after six passes (T28: 3,798 after three). Its
+whole `signoff run` was stopped in its DRC check, which had read about a third of its 616 windows,
+for want of time (see the record); the checks that had ended give setup -76.0 ps, hold -78.9 ps at
+FF, 521 slew misses, 6 shorts and the PCS clocks' port skew (77.6 ps against 64 ps). The record
+"Partition: flops moved to nearer leaves, the routed database's repair, and the top on P37" has the
+figures, and the table below gives P37's and T35's where they were measured.
 
 RTL freeze: the RTL is frozen at commit 1628d15, the last commit that changed `rtl/`. The runs of
 this release called for no RTL change. From here on, an RTL change needs a reason from a report, a
@@ -44,17 +42,17 @@ review finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -84.1 ps in signoff on the routed partition, 83 endpoints (P15), which the flow now reads too; top: -133.4 ps in signoff on the routed top, 209 endpoints (T28; T25: -238.9 ps); flat across both levels -182.4 ps (T28 with P15) | signoff, `make flat-timing`, estimates |
-| Hold at SS and FF | partition: -64.1 ps at FF and -61.0 ps at SS in signoff (P15), no repair after the tree; top: -87.5 ps at FF and -32.4 ps at SS in signoff (T28; T25: -174.1 ps at FF), at FF on partition 0's PCS chain input `scan_in[8]`; flat -53.4 ps at slow and -62.5 ps at fast | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 363.2 ps mean, 470.8 ps latest, skew 158.6 ps at SS on the routed partition (P15); top: 688.6 ps mean, 876.9 ps latest, skew 206.5 ps at SS, flat through both levels on the routed top (T28; T25: 713.4, 945.0 and 239.3 ps) | `make clock-tree` on signoff's extraction of P15 and T28 |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 19.4 ps on the routed partition (P15, index macros -93.1 to -60.6 ps against -80 ps); top: every bank and partition clock pin within 10 ps on the tree stage's estimates (T28), but on the routed top the banks -114.1 to -70.5 ps against -100 ps, the partitions' core clock pins -40.1 to +21.6 ps and PCS clock pins up to 121.4 ps off their plan (T28; T25: up to 206.4 ps) | `cts_schedule.txt`, own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.50%, 8,794 buffers (final database of P15); top: 6.94%, 7,373 buffers (final database of T28) | `make hold-buffers-port hold-buffers-top` on each level's final database |
-| SLVT at most 28% of cells | partition: 3.49% (final database of P15); top: 1.33% (T28) | `make slvt-port slvt-top` on the same databases |
-| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P15, estimate); top: 1.48% on VDD, 1.45% on VSS (T28, estimate) | signoff ir |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -100.2 ps in signoff on the routed partition, 125 endpoints (P37; P36: -55.2 ps); top: -76.0 ps in signoff on the routed top, 92 endpoints (T35 on P37; T28: -133.4 ps); flat across both levels -112.7 ps, 1,904 endpoints (T35 with P37) | signoff, `make flat-timing`, estimates |
+| Hold at SS and FF | partition: -77.7 ps at FF and -67.5 ps at SS in signoff (P37), no repair after the tree; top: -78.9 ps at FF and -44.6 ps at SS in signoff (T35), on the partitions' PCS chain inputs (`scan_in[8]` at FF); flat -67.5 ps at slow and -71.8 ps at fast (T35 with P37) | signoff, `make flat-timing`, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 333.8 ps mean, 455.9 ps latest, skew 172.7 ps at SS on the routed partition (P37); top: 646.3 ps mean, 780.1 ps latest, skew 213.7 ps at SS, flat through both levels on the routed top (T35 with P37; T28: 688.6, 876.9 and 206.5 ps) | `make clock-tree` on signoff's extraction of P37 and T35 |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 12.6 ps on the routed partition (P37, index macros -91.3 to -87.6 ps against -80 ps); top: every bank and partition clock pin within 15.4 ps on the tree stage's estimates (T35), but on the routed top 10 of 16 banks 20.1 to 35.6 ps earlier than -100 ps, the partitions' core clock pins up to 48.7 ps late and two PCS clock pins about 103 ps late (T35 with P37) | `cts_schedule.txt`, own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.44%, 8,650 buffers (final database of P37); top: 2.95%, 3,115 buffers (final database of T35) | `make hold-buffers-port hold-buffers-top` on each level's final database |
+| SLVT at most 28% of cells | partition: 3.48% (final database of P37); top: 1.40% (T35) | `make slvt-port slvt-top` on the same databases |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P37, estimate); top: 1.75% on VDD, 1.71% on VSS (T35, estimate; T28: 1.48% and 1.45%, before the M5 to M8 stacks were cut to 8 rows) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
-| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P15), the top's 44 on its final netlist with the partition's (T28) | `make scan-port scan-top` |
+| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P37), the top's 44 on its final netlist with the partition's (T35) | `make scan-port scan-top` |
 | Partition about 25,000 cells, top about 16,000 | partition 51,948 synthesized (13,695 flops), top 28,047 (8,804 flops) | synthesis, signoff size |
 
 Measured outline of each level:
@@ -97,7 +95,7 @@ kept, a buffer every 25 um of tree segment, which took setup on that route from 
 branch point buffers, split branch nets, smaller leaf clusters, upper clock layers) left the latest
 entry no more than 11 ps earlier than P26's, and most of them later, because any clock net inside the
 packed FIFO is routed around its cells. The record "Partition clock: the replay FIFO's gated trees"
-has the figures. The partition has not been routed again since P15.
+has the figures. The partition was routed again later as P36 and P37 (see Status).
 
 The top's clock tree hangs every bank and partition clock pin within 10 ps of its target on the
 tree stage's estimates. Each partition's clock pins and each bank's get a trunk of buffers of their
