@@ -194,8 +194,11 @@ within 12.6 ps of their offsets.
 T35's signoff run and own checks
 --------------------------------
 
-``signoff run signoff/llr_top.toml --record`` was started on T35 with P37's recorded run beside it.
-The groups that ended gave:
+``signoff run signoff/llr_top.toml --record`` on T35 (about 58 minutes, the DRC check 3,169 s of it)
+ended in SIGNOFF FAIL: 22 checks passed, and electrical failed only on two pending rows that it found
+empty (the trunk clone's fanout and the ports without a buffer, both mended by ec470f5), which were
+taken off the list after the run had started; routing, DRC, LVS, slack, clocks and levels stay open.
+Against T28:
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +230,16 @@ The groups that ended gave:
    * - ir: VDD / VSS
      - 1.48% / 1.45%
      - 1.75% / 1.71% (the M5 to M8 stacks now have 8 rows)
+   * - routing: items failing, markers
+     - 29 of 32, 3,696
+     - 8 of 11, 27, nearly all at x 276 to 277 um, y 205 to 206 um
+   * - drc: items failing
+     - 13 of 16 (1,614 M6.W.2)
+     - 1 of 4: M4.W.3, 158 shapes (T28 had the same 158); source not traced
 
 Lock, size, structure, placement, equiv, crossings, design, grid, bench, coverage, parasitics,
-corners, rtl, gatesim, macros, power, ir, exceptions, constrained, sdc and mutants passed.
+corners, rtl, gatesim, macros, power, ir, exceptions, constrained, sdc, mutants and goals passed.
+Levels stays open, since the partition's own run is OPEN, not PASS.
 
 The own checks on T35: scan shift of the top's 44 chains with the partition's passes, hold buffers
 2.95% (3,115), SLVT 1.40%, and the four-state simulation of the final netlist (3,000 core cycles, no
