@@ -11,8 +11,10 @@
 # from -87.0 to +5.0 ps with 2,702 hold buffers, which the incremental legalization could not all
 # place (DPL-0036) and a wider search did. The route of the 2,532 nets that lost their wires then
 # left 72,913 markers after its first pass and 44,761 after its second (the first route: 34,207 and
-# 9,317), so it was stopped. The partition's repair stays off until the ECO moves only the cells that
-# it adds.
+# 9,317), so it was stopped. A replay of that repair with every earlier cell LOCKED placed the same
+# 2,791 new cells and moved none, so moving only the new cells would not change this route. The
+# partition's repair stays off until its ECO routes the new cells' nets some other way, for instance
+# every net again from the repaired database's guides.
 set eco_repair 0
 
 # The ECO's route gets as many passes as the first route, because after a repair of 2,189 hold buffers

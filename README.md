@@ -17,8 +17,10 @@ both levels, the model checking and the design review.
 ## Status
 
 The design is **not signed off**. Both levels are routed and streamed to GDS on the current flow:
-the partition, `llr_port`, as P37, and the top, `llr_top`, as T35 on P37's partition. The figures come
-from the runs recorded in [runs/](runs/runs.rst), each named there with the commit of its flow, and
+the partition, `llr_port`, as P37, and the top, `llr_top`, as T35 on P37's partition, both with the
+flow of commit 790efcd (the top runs as it did with 5f0d18a: since then its ECO settings moved to a
+file of their own, and the tree stage's new step is set for the partition alone). The figures come from the runs
+recorded in [runs/](runs/runs.rst), each named there with the commit of its flow, and
 every miss is listed in `signoff/pending`. Figures that rest on the SRAMs' typical-only Liberty are
 estimates.
 
