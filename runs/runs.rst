@@ -842,4 +842,4 @@ where the stage reached has none yet. The records named in the last column give 
      - 0
      - 27
      - 7,688.8
-     - whole signoff run with --record, SIGNOFF FAIL, 22 passed, electrical failed only on two emptied pending rows removed after the start; DRC M4.W.3 alone (158), 27 route markers; slew 521 misses, 6 shorts, PCS clocks' port skew 77.6 ps, clock slew 139.8 ps, IR 1.75%; hold buffers 2.95%, SLVT 1.40%, scan and four-state simulation pass; flat timing -112.7 / -71.8 ps, core clock 646.3 ps mean, 213.7 ps skew; same record
+     - whole signoff run with --record, SIGNOFF FAIL, 22 passed, electrical failed only on two emptied pending rows removed after the start; repeated whole with --record after their removal (3,157 s): SIGNOFF OPEN, 22 passed, the same figures; DRC M4.W.3 alone (158), 27 route markers; slew 521 misses, 6 shorts, PCS clocks' port skew 77.6 ps, clock slew 139.8 ps, IR 1.75%; hold buffers 2.95%, SLVT 1.40%, scan and four-state simulation pass; flat timing -112.7 / -71.8 ps, core clock 646.3 ps mean, 213.7 ps skew; same record
