@@ -198,6 +198,8 @@ T35's signoff run and own checks
 ended in SIGNOFF FAIL: 22 checks passed, and electrical failed only on two pending rows that it found
 empty (the trunk clone's fanout and the ports without a buffer, both mended by ec470f5), which were
 taken off the list after the run had started; routing, DRC, LVS, slack, clocks and levels stay open.
+The whole run was repeated with --record once they were removed (the DRC check 3,157 s of it) and
+ended in SIGNOFF OPEN, 22 checks passed, with the same figures.
 Against T28:
 
 .. list-table::
