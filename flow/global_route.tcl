@@ -57,7 +57,11 @@ for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
   }
   repair_design
   repair_timing -setup -skip_buffer_removal
-  detailed_placement -incremental
+  # Widen the search where the packed replay FIFO leaves no site within the default reach
+  if {[catch {detailed_placement -incremental} message]} {
+    puts "global_route: $message, legalizing again with a wider search"
+    detailed_placement -incremental -max_displacement {1000 200}
+  }
   global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $build/grt_congestion_repair.rpt
   check_placement -verbose

@@ -22,9 +22,13 @@ set cts_sink_reach_um 12
 set cts_sink_max_fanout 24
 
 # Routing
-# Signals and clocks route on M2 to M5, and M1 carries the cell pins.
+# Signals route on M2 to M5, and M1 carries the cell pins. Clocks keep to M4 and M5, whose resistance
+# the tree stage's estimate assumes. On M2 and M3, at about twice that resistance, the branch nets of
+# the replay FIFO's gated trees took up to 88 ps of wire delay on P37's global route, and their flops'
+# clock came up to 95 ps later than the tree stage had timed it. With P37's trees routed on M4 and M5
+# the global route's hold went from -80.4 to -54.0 ps.
 set route_layers M2-M5
-set route_clock_layers M2-M5
+set route_clock_layers M4-M5
 set route_threads 12
 
 # Repair on the global route
