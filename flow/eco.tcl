@@ -83,7 +83,9 @@ repair_design
 if {$setup_before < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+if {$eco_hold_repair} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Legalize the new and resized cells
 # A full legalization moved cells by 0.3 um on average to make room, so 10,714 nets lost their wires and
@@ -157,6 +159,12 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set eco_markers [regexp -all -line {^violation type:} [read [open $build/eco_drc.rpt]]]
 puts "eco: $eco_markers route markers after the repair"
+
+# Keep the routed database where the repair's route left more markers than the first route
+if {$eco_markers > $route_markers} {
+  puts "eco: more markers than the first route's $route_markers, the routed database stands"
+  exit
+}
 
 write_db $build/eco.odb
 level_extract $build/eco.odb $build/eco.spef

@@ -15,7 +15,11 @@
 # 2,791 new cells and moved none, so moving only the new cells would not change this route. The
 # partition's repair stays off until its ECO routes the new cells' nets some other way, for instance
 # every net again from the repaired database's guides.
-set eco_repair 0
+# The repair now mends setup and slew alone, which on P37 took 67 resized cells and 5 buffers, and
+# leaves hold to the pending list. Where its route leaves more markers than the first route, the
+# routed database stands.
+set eco_repair 1
+set eco_hold_repair 0
 
 # The ECO's route gets as many passes as the first route, because after a repair of 2,189 hold buffers
 # it began as far from clean as the first route (run P18: 22,733 markers after its first pass).
