@@ -20,6 +20,13 @@ set partition_latency_file build/llr_port/llr_port_clock_slow.txt
 set cts_cluster_size 30
 set cts_cluster_diameter 60
 
+# Flops far from their leaf buffer
+# As in the partition, a flop more than 12 um from its leaf buffer moves to the nearest leaf of the same
+# tree that has fewer than 24 pins and lies within half that distance. T35's routed top had 122 clock
+# pins over the 60 ps slew limit at TT, worst 139.8 ps at a configuration request register.
+set cts_sink_reach_um 12
+set cts_sink_max_fanout 24
+
 # Routing
 # Signals and clocks route on M2 to M7. M8 and M9 carry the supplies alone.
 set route_layers M2-M7
@@ -35,10 +42,11 @@ set route_clock_layers M5-M7
 # The top's first pass took 74 min on eight threads (run T16) and 54 min on twelve (T24), whose second
 # pass was heading for 65 min, so the top routes on thirteen threads. route_passes is the router's last
 # pass, counted from 0. Stopped after pass 2 (run T28: 32, 35 and 9 minutes), 3,798 markers were left,
-# 1,136 of them in one corner; the later passes work on the markers alone, so the route runs to pass 5.
-# The markers left go to signoff's pending list.
+# 1,136 of them in one corner; the later passes work on the markers alone, so the route runs to pass 8.
+# T35's passes 4 and 5 took 49 and 27 markers in under three minutes each. The markers left go to
+# signoff's pending list.
 set route_threads 13
-set route_passes 5
+set route_passes 8
 
 # Repair setup and slew on the global route in three rounds
 set global_route_repair_rounds 3
