@@ -20,13 +20,6 @@ set partition_latency_file build/llr_port/llr_port_clock_slow.txt
 set cts_cluster_size 30
 set cts_cluster_diameter 60
 
-# Flops far from their leaf buffer
-# As in the partition, a flop more than 12 um from its leaf buffer moves to the nearest leaf of the same
-# tree that has fewer than 24 pins and lies within half that distance. T35's routed top had 122 clock
-# pins over the 60 ps slew limit at TT, worst 139.8 ps at a configuration request register.
-set cts_sink_reach_um 12
-set cts_sink_max_fanout 24
-
 # Routing
 # Signals and clocks route on M2 to M7. M8 and M9 carry the supplies alone.
 set route_layers M2-M7
