@@ -15,10 +15,12 @@
 # 2,791 new cells and moved none, so moving only the new cells would not change this route. The
 # partition's repair stays off until its ECO routes the new cells' nets some other way, for instance
 # every net again from the repaired database's guides.
-# The repair now mends setup and slew alone, which on P37 took 67 resized cells and 5 buffers, and
-# leaves hold to the pending list. Where its route leaves more markers than the first route, the
-# routed database stands.
-set eco_repair 1
+# Without its hold repair (run P39) the repair took setup from -115.0 to +10.2 ps on its estimates with
+# 68 resized cells and 8 buffers, and slew with 66 buffers, so 101 nets lost their wires. Their route
+# fell from 5,117 markers to 781 in two passes, and then stopped on a flop's scan enable pin without
+# an access point (DRT-1231). The retry routed that scan enable net again, and the router began anew
+# from 35,051 markers, so the stage was stopped and the routed database stands.
+set eco_repair 0
 set eco_hold_repair 0
 
 # The ECO's route gets as many passes as the first route, because after a repair of 2,189 hold buffers
