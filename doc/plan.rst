@@ -486,9 +486,9 @@ longest trunk's arrival plus the partition's own mean insertion, and every trunk
 gets BUFx2 stages in front of its last buffer. A partition's flops then fall in line with the top's.
 
 Every net of the clock networks, from each clock port through buffers, inverters and clock gates, is
-marked as a clock net, and the clock nets above the leaves are routed on M5 to M7 at the top (M2 to
-M5 in the partition). The tree stage times them with M5's resistance, so that routes on M2 and M3
-would arrive later than planned.
+marked as a clock net, and the clock nets above the leaves are routed on M5 to M7 at the top and on
+M4 and M5 in the partition. The tree stage times them with M5's resistance, so that routes on M2 and
+M3 would arrive later than planned.
 
 Floorplan
 ---------

@@ -843,3 +843,63 @@ where the stage reached has none yet. The records named in the last column give 
      - 27
      - 7,688.8
      - whole signoff run with --record, SIGNOFF FAIL, 22 passed, electrical failed only on two emptied pending rows removed after the start; repeated whole with --record after their removal (3,157 s): SIGNOFF OPEN, 22 passed, the same figures; DRC M4.W.3 alone (158), 27 route markers; slew 521 misses, 6 shorts, PCS clocks' port skew 77.6 ps, clock slew 139.8 ps, IR 1.75%; hold buffers 2.95%, SLVT 1.40%, scan and four-state simulation pass; flat timing -112.7 / -71.8 ps, core clock 646.3 ps mean, 213.7 ps skew; same record
+   * - P37t
+     - llr_port
+     - global route
+     - -98.0
+     - -3,584.0
+     - -137.1
+     - 0
+     -
+     -
+     - trial on P37's placement, not kept: the gated trees' long branch nets split into groups of four leaf buffers (123 buffers) and the clock gates moved to earlier taps; with the clock nets on M4 and M5 as well, -105.4 / -3,593.5 / -101.1 ps; record "Partition: clock nets on M4 and M5, a one-hot head select, and setup repair on the routed database"
+   * - P38
+     - llr_port
+     - global route
+     - -124.4
+     - -6,007.4
+     - -104.9
+     - 6,489
+     -
+     - 8,916.9
+     - one-hot copies of the replay FIFO's read pointer, one for each 32-bit slice of the head word (128 flops, 49,566 synthesized cells against 51,948), clocks on M4 and M5: the global route overflowed on M2 and M4 (47.8% in use against 40.9%); stopped, the RTL change reverted; same record
+   * - P39
+     - llr_port
+     - global route
+     - -85.9
+     - -2,762.6
+     - -54.0
+     - 0
+     -
+     -
+     - flow of a5671c5 (60fe98e to the route) from the frozen RTL: P37's placement and tree (0.6 / -0.1 ps), clock nets above the leaves on M4 and M5; same record
+   * - P39
+     - llr_port
+     - final, GDS
+     - -115.0
+     - -3,606.2
+     - -62.6
+     - 0
+     - 9
+     -
+     - detailed route 30 passes in 3,767 s on twelve threads, 9 markers, 8 of them at the odd index macro's upper right corner; the ECO's setup and slew repair (+10.2 ps on its estimates, 101 nets) stopped in its route on a scan enable pin without an access point (DRT-1231) and was left off, so the final database is the routed one; 958 slew misses on the flow's extraction; same record
+   * - P39
+     - llr_port
+     - signoff
+     - -115.0
+     -
+     - -62.6
+     - 0
+     - 9
+     - 9,790.2
+     - same run: whole signoff run with --record, SIGNOFF OPEN, 23 passed (LVS and DRC clean); open routing (9 markers), slack (hold -47.6 ps at SS, 276 endpoints), clocks (port skew 95.2 ps, clock slew 91.3 ps), electrical (958 slew misses); hold buffers 6.44%, SLVT 3.47%, scan passes; flat timing -115.0 / -62.6 ps, clock tree skew 146.3 ps at SS, insertion 331.3 ps mean and 426.5 ps latest, offsets within 7.1 ps; same record
+   * - T36
+     - llr_top
+     - global route
+     - -82.8
+     - -653.8
+     - -10.7
+     - 0
+     -
+     -
+     - flow of 0beb243 on P39's final views: tree stage -15.2 / -54.6 / -11.3 ps, worst offset error -20.7 ps on the tree stage's estimates; worst sw0_rx_tready into u_port0; not routed; record "Partition: clock nets on M4 and M5, a one-hot head select, and setup repair on the routed database"

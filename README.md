@@ -16,48 +16,48 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and streamed to GDS on the current flow:
-the partition, `llr_port`, as P37, and the top, `llr_top`, as T35 on P37's partition, both with the
-flow of commit 790efcd (the top runs as it did with 5f0d18a: since then its ECO settings moved to a
-file of their own, and the tree stage's new step is set for the partition alone). The figures come from the runs
-recorded in [runs/](runs/runs.rst), each named there with the commit of its flow, and
-every miss is listed in `signoff/pending`. Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+The design is **not signed off**. Both levels are routed and streamed to GDS: the partition,
+`llr_port`, as P39 with the flow of commit a5671c5, and the top, `llr_top`, as T35 on the earlier
+partition P37 with the flow of 790efcd. The top has since run to its global route on P39 (T36) and
+was not routed on it. Since T35 the top's detailed route runs to pass 8, which has not been run. The figures come from the runs recorded in [runs/](runs/runs.rst),
+each named there with the commit of its flow, and every miss is listed in `signoff/pending`.
+Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
-The partition's whole `signoff run` (P37, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 23
-checks pass, LVS among them, and routing (2 shorts at an index macro's corner), slack (-100.2 ps
-setup, -77.7 ps hold at FF), clocks (port skew 122.2 ps against 50 ps, clock slew 89.5 ps against
-60 ps at TT) and electrical (950 slew misses) stay open. The tree stage now moves flops that lie far
-from their leaf buffer to a nearer leaf of the same tree, which took the clock slew miss from 191.3 ps
-(P36) to 89.5 ps. The routed database is not repaired: the ECO's repair met setup and hold on its
-estimates with 2,702 hold buffers, but their route was far from converging after two passes and was
-stopped. The top's detailed route left 27 markers after six passes (T28: 3,798 after three). Its
-whole `signoff run` (T35, about 58 minutes, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 22 checks
-pass (its first run failed electrical only on two pending rows that it found empty, the trunk clone's
-fanout and the ports without a buffer, both mended, and the run was repeated without them);
-routing (27 markers), DRC (M4.W.3 alone, 158 shapes; the grid's M6.W.2 markers are gone), LVS (6
-shorts, and the n-well item below), slack (setup -76.0 ps, hold -78.9 ps at FF), clocks (the PCS
-clocks' port skew, 77.6 ps against 64 ps) and levels stay open. The record
-"Partition: flops moved to nearer leaves, the routed database's repair, and the top on P37" has the
-figures, and the table below gives P37's and T35's where they were measured.
+The partition's whole `signoff run` (P39, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 23
+checks pass, LVS and DRC among them, and routing (9 markers, 8 at an index macro's corner), slack
+(-115.0 ps setup, -62.6 ps hold at FF), clocks (port skew 95.2 ps against 50 ps, clock slew 91.3 ps
+against 60 ps at TT) and electrical (958 slew misses) stay open. Its clock nets above the leaves now
+route on M4 and M5, whose resistance the tree stage assumes. Against P37 that took the hold miss from
+-77.7 to -62.6 ps and the port skew from 122.2 to 95.2 ps, and cost 14.8 ps of setup on the head
+word's path into the gated `mac_tx` register. The routed database is not repaired: the ECO's setup
+and slew repair met setup on its estimates with 68 resized cells and 74 buffers, but its route lost
+a scan enable pin's access point and began anew, and was stopped. The top's detailed route (T35) left
+27 markers after six passes. Its whole `signoff run` (about 58 minutes) ends in SIGNOFF OPEN: 22
+checks pass, and routing (27 markers), DRC (M4.W.3 alone, 158 shapes), LVS (6 shorts, and the n-well
+item below), slack (setup -76.0 ps, hold -78.9 ps at FF), clocks (the PCS clocks' port skew, 77.6 ps
+against 64 ps) and levels stay open. The records "Partition: clock nets on M4 and M5, a one-hot head
+select, and setup repair on the routed database" and "Partition: flops moved to nearer leaves, the
+routed database's repair, and the top on P37" have the figures, and the table below gives P39's and
+T35's where they were measured.
 
-RTL freeze: the RTL is frozen at commit 1628d15, the last commit that changed `rtl/`. The runs of
-this release called for no RTL change. From here on, an RTL change needs a reason from a report, a
-review finding or a failing test.
+RTL freeze: the RTL is frozen at commit 1628d15, the last commit that changed `rtl/`. One change
+was tried from the partition's setup report (one-hot copies of the replay FIFO's read pointer, run
+P38); its global route overflowed and it was reverted. From here on, an RTL change needs a reason
+from a report, a review finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -100.2 ps in signoff on the routed partition, 125 endpoints (P37; P36: -55.2 ps); top: -76.0 ps in signoff on the routed top, 92 endpoints (T35 on P37; T28: -133.4 ps); flat across both levels -112.7 ps, 1,904 endpoints (T35 with P37) | signoff, `make flat-timing`, estimates |
-| Hold at SS and FF | partition: -77.7 ps at FF and -67.5 ps at SS in signoff (P37), no repair after the tree; top: -78.9 ps at FF and -44.6 ps at SS in signoff (T35), on the partitions' PCS chain inputs (`scan_in[8]` at FF); flat -67.5 ps at slow and -71.8 ps at fast (T35 with P37) | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 333.8 ps mean, 455.9 ps latest, skew 172.7 ps at SS on the routed partition (P37); top: 646.3 ps mean, 780.1 ps latest, skew 213.7 ps at SS, flat through both levels on the routed top (T35 with P37; T28: 688.6, 876.9 and 206.5 ps) | `make clock-tree` on signoff's extraction of P37 and T35 |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 12.6 ps on the routed partition (P37, index macros -91.3 to -87.6 ps against -80 ps); top: every bank and partition clock pin within 15.4 ps on the tree stage's estimates (T35), but on the routed top 10 of 16 banks 20.1 to 35.6 ps earlier than -100 ps, the partitions' core clock pins up to 48.7 ps late and two PCS clock pins about 103 ps late (T35 with P37) | `cts_schedule.txt`, own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.44%, 8,650 buffers (final database of P37); top: 2.95%, 3,115 buffers (final database of T35) | `make hold-buffers-port hold-buffers-top` on each level's final database |
-| SLVT at most 28% of cells | partition: 3.48% (final database of P37); top: 1.40% (T35) | `make slvt-port slvt-top` on the same databases |
-| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P37, estimate); top: 1.75% on VDD, 1.71% on VSS (T35, estimate; T28: 1.48% and 1.45%, before the M5 to M8 stacks were cut to 8 rows) | signoff ir |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -115.0 ps in signoff on the routed partition, 119 endpoints (P39; P37: -100.2 ps); top: -76.0 ps in signoff on the routed top, 92 endpoints (T35 on P37; T28: -133.4 ps); flat across both levels -112.7 ps, 1,904 endpoints (T35 with P37) | signoff, `make flat-timing`, estimates |
+| Hold at SS and FF | partition: -62.6 ps at FF and -47.6 ps at SS in signoff (P39; P37: -77.7 and -67.5 ps), no repair after the tree; top: -78.9 ps at FF and -44.6 ps at SS in signoff (T35), on the partitions' PCS chain inputs (`scan_in[8]` at FF); flat -67.5 ps at slow and -71.8 ps at fast (T35 with P37) | signoff, `make flat-timing`, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 331.3 ps mean, 426.5 ps latest, skew 146.3 ps at SS on the routed partition (P39; P37: 333.8, 455.9 and 172.7 ps); top: 646.3 ps mean, 780.1 ps latest, skew 213.7 ps at SS, flat through both levels on the routed top (T35 with P37; T28: 688.6, 876.9 and 206.5 ps) | `make clock-tree` on signoff's extraction of P39 and T35 |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 7.1 ps on the routed partition (P39, index macros -86.1 to -84.1 ps against -80 ps); top: every bank and partition clock pin within 15.4 ps on the tree stage's estimates (T35), but on the routed top 10 of 16 banks 20.1 to 35.6 ps earlier than -100 ps, the partitions' core clock pins up to 48.7 ps late and two PCS clock pins about 103 ps late (T35 with P37) | `cts_schedule.txt`, own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.44%, 8,650 buffers (final database of P39); top: 2.95%, 3,115 buffers (final database of T35) | `make hold-buffers-port hold-buffers-top` on each level's final database |
+| SLVT at most 28% of cells | partition: 3.47% (final database of P39); top: 1.40% (T35) | `make slvt-port slvt-top` on the same databases |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P39, estimate); top: 1.75% on VDD, 1.71% on VSS (T35, estimate; T28: 1.48% and 1.45%, before the M5 to M8 stacks were cut to 8 rows) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
-| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P37), the top's 44 on its final netlist with the partition's (T35) | `make scan-port scan-top` |
+| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P39), the top's 44 on its final netlist with the partition's (T35) | `make scan-port scan-top` |
 | Partition about 25,000 cells, top about 16,000 | partition 51,948 synthesized (13,695 flops), top 28,047 (8,804 flops) | synthesis, signoff size |
 
 Measured outline of each level:
