@@ -90,7 +90,11 @@ wire. A first try (run P38) replaced the pointer's mux with eight one-hot copies
 one for each 32-bit slice of the head word. Synthesis kept all 128 copies and the netlist fell from
 51,948 to 49,566 cells, but the global route overflowed on 6,489 edges (M2 and M4, 47.8% in use
 against 40.9%) and timed -124.4 ps setup and -104.9 ps hold, so the change was reverted and the
-partition was rebuilt from the frozen RTL. The congestion was not traced.
+partition was rebuilt from the frozen RTL. A repeat of P38 to its global route (the same figures)
+put 2,663 of the 3,253 boxes of its congestion report at x 64 to 112 um, y 0 to 64 um, around the
+two index macros, where the routed partitions leave their markers, and 356 beside the bitmap macro.
+The mux itself maps to pin-dense OA222 and OA22 cells (1,814 against 633). Why the cells crowd beside
+the index macros was not traced.
 
 Setup repair on the routed database
 -----------------------------------
@@ -179,7 +183,7 @@ routed record. The top's route now runs to pass 8 and has not been run so.
 Not run or not examined
 -----------------------
 
-- The congestion of the one-hot head select (P38).
+- Why the one-hot head select (P38) crowds the cells beside the index macros.
 - The loss of the scan enable pin's access after the ECO's legalization.
 - The tree stage's move of far flops at the top: on T35's placement it moved 97 flops, and the clock
   net repair that follows it at the top then stopped on stale parasitics (EST-0104), so it stays set
