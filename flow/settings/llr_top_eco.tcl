@@ -6,5 +6,5 @@
 # the top costs more than the route itself. The top's repair stays on the global route until its route
 # is clean.
 set eco_repair 0
-set eco_hold_repair 0
+set eco_hold_repair 1
 set eco_route_passes 2
