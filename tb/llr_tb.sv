@@ -1737,6 +1737,104 @@ module llr_tb;
     end
   endtask
 
+  // Read the time through a real variable: the simulator rounds $realtime to whole ns inside an
+  // arithmetic expression.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // latest core clock edge, in ps
+  longint core_edge_ps;
+  initial core_edge_ps = 0;
+  always @(posedge core_clk) core_edge_ps = now_ps();
+
+  // A failing word sampled shortly before a PCS reset, its lead growing by SWEEP_STEP_PS a round. The word
+  // leaves the crossing in the cycle that begins 3 or 4 core edges after the first core edge past its
+  // sampling, and the core side of the crossing is in reset from core edge 3 after the pin falls. So
+  // CTL_CRC_ERRORS must count the word when even the later reading completes by edge 2, and must not
+  // count it when even the earlier one completes at edge 3 or later. A lead between may go either way.
+  localparam int SWEEP_ROUNDS = 40;
+  localparam int SWEEP_STEP_PS = 150;
+
+  task automatic pcs_reset_word_sweep(input int n);
+    logic [63:0] bad_word;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint      period_ps;
+    longint      sampled_ps;
+    longint      word_edge_ps;
+    longint      fall_ps;
+    longint      fall_edge_ps;
+    logic        coincident;
+    int          lead_edges;
+    int          counted;
+    int          lost;
+    int          either;
+    bad_word = make_ack(12'd9) ^ 64'h2;
+    period_ps = longint'(period_ns * 1000.0);
+    counted = 0;
+    lost = 0;
+    either = 0;
+    hold_acks(n, 1'b1);
+    cycles(100);
+    reg_read(n, 8'(n), REG_CTL_CRC_ERRORS, count_before);
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+
+      // drive the word at the next PCS edge, sampled at the one after
+      pcs_edge(n, 1'b0, 1);
+      inject_word[n] = bad_word;
+      inject_request[n] = !inject_request[n];
+      pcs_edge(n, 1'b1, 2);
+      sampled_ps = now_ps();
+      coincident = core_edge_ps == sampled_ps || core_edge_ps + period_ps == sampled_ps;
+      word_edge_ps = core_edge_ps + period_ps;
+
+      // The pin falls 5 ps off the 10 ps grid of both clocks, so no edge meets it.
+      #((5.0 + real'(SWEEP_STEP_PS * round)) / 1000.0);
+      pcs_rst_n[n] = 1'b0;
+      fall_ps = now_ps();
+      fall_edge_ps = core_edge_ps + period_ps;
+      lead_edges = int'((fall_edge_ps - word_edge_ps) / period_ps);
+
+      // hold the reset, release it and let the crossing settle
+      pcs_edge(n, 1'b1, 20);
+      pcs_edge(n, 1'b0, 1);
+      pcs_rst_n[n] = 1'b1;
+      cycles(100);
+      reg_read(n, 8'(n), REG_CTL_CRC_ERRORS, count_after);
+
+      // judge the round
+      if (trace) begin
+        $display("trace %0t port %0d word sampled at %0d ps, pin fell at %0d ps, lead %0d core edges%s, counted %0d", $time, n,
+                 sampled_ps, fall_ps, lead_edges, coincident ? " (sampled at a core edge)" : "", count_after - count_before);
+      end
+      if (count_after - count_before > 1) begin
+        fail($sformatf("port %0d: CTL_CRC_ERRORS rose by %0d for one failing word before a PCS reset", n, count_after - count_before));
+      end else if (coincident || lead_edges == 3) begin
+        either++;
+      end else if (lead_edges >= 4) begin
+        counted++;
+        if (count_after == count_before) begin
+          fail($sformatf("port %0d: failing word sampled %0d core edges before the one after the PCS reset fell was not counted",
+                         n, lead_edges));
+        end
+      end else begin
+        lost++;
+        if (count_after != count_before) begin
+          fail($sformatf("port %0d: failing word sampled %0d core edges before the one after the PCS reset fell was counted, though it could leave the crossing at edge 3 at the earliest",
+                         n, lead_edges));
+        end
+      end
+      count_before = count_after;
+    end
+    hold_acks(n, 1'b0);
+    if (counted == 0 || lost == 0) fail($sformatf("port %0d: the sweep met %0d counted and %0d lost leads", n, counted, lost));
+    progress($sformatf("port %0d: %0d PCS resets around a failing word, %0d to be counted, %0d to be lost, %0d either way",
+                       n, SWEEP_ROUNDS, counted, lost, either));
+  endtask
+
   // PCS reset of each port alone, in mid-traffic
   task automatic test_reset_pcs();
     logic [31:0] count_before;
@@ -1797,6 +1895,20 @@ module llr_tb;
     quiet_channels();
     for (int n = 0; n < 4; n++) begin
       check_counters(n, 1'b0);
+    end
+
+    // The channel counts the sweep's words as delivered, so it runs after the counter checks.
+    progress("PCS resets around a failing word on every port, at leads across the crossing's latency");
+    fork
+      pcs_reset_word_sweep(0);
+      pcs_reset_word_sweep(1);
+      pcs_reset_word_sweep(2);
+      pcs_reset_word_sweep(3);
+    join
+    for (int n = 0; n < 4; n++) begin
+      logic [2:0] state;
+      link_state(n, state);
+      if (state != LINK_UP) fail($sformatf("port %0d: link state %0d after the PCS reset sweep", n, state));
     end
   endtask
 
