@@ -656,7 +656,9 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
      - Core reset in mid-traffic, closing beats, an access in the first cycle after the reset
    * - ``+test=reset_pcs``
      - Each PCS reset alone in mid-traffic with the crossing pointers away from zero, an access in the
-       first cycle after it
+       first cycle after it, and on every port 40 PCS resets at growing leads after a control word that
+       fails its CRC, which ``CTL_CRC_ERRORS`` must count when the word leaves the crossing by core
+       edge 2 after the pin falls, and must not count when it can leave at edge 3 at the earliest
    * - ``+test=dr_loss``
      - The five-loss case (one frame and a later run of 56 lost, twice, so that 15 gap timers run at
        once) and a burst of 200 lost frames
