@@ -26,12 +26,15 @@ module llr_replay_fifo (
 );
 
   localparam int DEPTH = 16;
+  localparam int SLICES = 8;
+  localparam int SLICE_BITS = 256 / SLICES;
 
   logic [4:0]   reserved_q;
   logic [4:0]   filled_q;
   logic [3:0]   side_ptr_q;
   logic [3:0]   data_ptr_q;
   logic [3:0]   read_ptr_q;
+  (* keep *) logic [SLICES-1:0][3:0] read_slice_ptr_q;
   logic [4:0]   filled_next;
   logic [DEPTH-1:0] entry_gclk;
   logic [255:0] entry_data [DEPTH];
@@ -56,6 +59,7 @@ module llr_replay_fifo (
       side_ptr_q <= 4'd0;
       data_ptr_q <= 4'd0;
       read_ptr_q <= 4'd0;
+      read_slice_ptr_q <= '0;
       has_one <= 1'b0;
       has_two <= 1'b0;
     end else begin
@@ -75,6 +79,9 @@ module llr_replay_fifo (
       end
       if (pop) begin
         read_ptr_q <= read_ptr_q + 4'd1;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          read_slice_ptr_q[slice] <= read_slice_ptr_q[slice] + 4'd1;
+        end
       end
     end
   end
@@ -108,7 +115,22 @@ module llr_replay_fifo (
     assign entry_data[e] = entry_q;
   end
 
-  assign head_data = entry_data[read_ptr_q];
+  // Select each slice of the head word by its own pointer copy
+  // The pointer drives a select input in every entry of the 256-bit word. One register placed beside each
+  // 32-bit slice keeps that fanout local, where a single register needed a chain of seven buffers.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_head_slice
+    assign head_data[slice*SLICE_BITS +: SLICE_BITS] =
+      entry_data[read_slice_ptr_q[slice]][slice*SLICE_BITS +: SLICE_BITS];
+  end
+
+  // check the pointer copies
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (read_slice_ptr_q == {SLICES{read_ptr_q}})
+        else $error("replay head pointer copies disagree");
+    end
+  end
+
   assign head_seq = entry_seq_q[read_ptr_q];
   assign head_last = entry_last_q[read_ptr_q];
   assign head_bytes = entry_bytes_q[read_ptr_q];
