@@ -119,6 +119,22 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
 
+# Route every net again where the level's settings say so
+# After a large repair, a route of the touched nets alone began further from clean than the first route
+# (run P37: 72,913 markers after its first pass against 34,207), because the new cells stand on the
+# wires of nets that kept them. Every signal and clock net then loses its wires and is routed from the
+# incremental route's guides, as in the first route.
+if {$eco_route_all} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: every net routed again, $cleared nets lost their wires"
+}
+
 # Route the touched nets and the markers left by the detailed route
 # A pin that the router finds without an access point stops it (DRT-1231) even on a net that the repair
 # left alone. Such a net loses its wires too, gets guides from an incremental global route, and the

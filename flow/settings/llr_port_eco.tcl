@@ -23,6 +23,11 @@
 set eco_repair 0
 set eco_hold_repair 0
 
+# Route every net again after a repair
+# A route of the touched nets alone began worse than the first route (see above), so the repaired
+# database is routed whole from the incremental route's guides.
+set eco_route_all 1
+
 # The ECO's route gets as many passes as the first route, because after a repair of 2,189 hold buffers
 # it began as far from clean as the first route (run P18: 22,733 markers after its first pass).
 set eco_route_passes 30

@@ -8,3 +8,4 @@
 set eco_repair 0
 set eco_hold_repair 1
 set eco_route_passes 2
+set eco_route_all 0
