@@ -398,6 +398,12 @@ stages that layout may add, and one covers a bank-conflict slip:
 An 8-beat FIFO would allow only 8 reads in any 9 cycles, so a long replay would run at 8 beats in 9
 cycles (89%) and miss the required one beat a cycle.
 
+The head word leaves the FIFO through a 16-to-1 select in each of its 256 bits. Its read pointer is
+kept in nine equal registers: one gives the head's sequence number, length and last flag, and each of
+the other eight selects one 32-bit slice of the word. With a single register, the select's fanout
+needed a chain of seven buffers across the FIFO, which took 0.59 ns of the cycle into ``mac_tx`` at SS
+(run P39). An assertion checks that the copies agree.
+
 Clocks and scheduled skew
 -------------------------
 
