@@ -25,7 +25,10 @@ set eco_hold_repair 0
 
 # Route every net again after a repair
 # A route of the touched nets alone began worse than the first route (see above), so the repaired
-# database is routed whole from the incremental route's guides.
+# database is routed whole from the incremental route's guides. On P40's routed database the repair
+# (74 slew buffers, 5 setup buffers, 40 resized cells, 1,628 hold buffers) placed at its first
+# legalization, but the whole route fell only from 34,118 markers to 812 in ten passes, where the first
+# route had reached 113 (run P41), so it was stopped and the repair stays off.
 set eco_route_all 1
 
 # The ECO's route gets as many passes as the first route, because after a repair of 2,189 hold buffers
