@@ -86,8 +86,10 @@ Placement and pins
 ------------------
 
 The block is an L-shaped macro of 392.904 x 765.180 um with a notch of 134.892 x 557.280 um at its
-top-right corner for the quad's PCS, 25.0% of the bounding box. These are the figures of the floorplan
-of run T16, and they follow the partition's abstract (128.034 x 128.25 um) whenever it changes.
+top-right corner for the quad's PCS, 25.0% of the bounding box. These are the figures of the routed
+top (run T37), and they follow the partition's abstract (128.034 x 128.25 um in P39) whenever it
+changes. The partition of run P40 is 128.196 x 128.25 um, on which the top's floorplan is 393.120 x
+765.180 um with a notch of 134.946 x 557.280 um (run T38).
 
 .. list-table::
    :header-rows: 1

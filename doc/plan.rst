@@ -428,41 +428,44 @@ the clock tree run.
      - ``clk`` of the 16 ``fakeram7_256x256`` (top)
      - −100 ps
      - Bank word to the bank register and the up link in one cycle
-     - −114.1 to −70.5 ps (latency 604.1 to 647.7 ps)
+     - −127.1 to −100.1 ps (latency 507.3 to 534.3 ps)
    * - Index
      - ``clk`` of the 2 ``fakeram7_256x32`` (partition)
      - −80 ps
      - Index word to ring address and store request in one cycle (cycle 3)
-     - −93.6 to −59.3 ps (latency 569.6 to 650.0 ps)
+     - −86.3 to −83.8 ps (latency 547.8 to 568.6 ps)
    * - Bitmap read
      - ``rclk`` of ``fakeregfile_64x64`` (partition)
      - −80 ps
      - Scan loop: macro word and merge to the word register in one cycle
-     - −85.0 to −83.8 ps (latency 579.4 to 624.3 ps)
+     - −77.5 to −77.2 ps (latency 556.9 to 574.9 ps)
    * - Bitmap write
      - ``wclk`` of ``fakeregfile_64x64`` (partition)
      - 0 ps
      - Write data come from the merge at the end of the cycle, so an early clock would only cut
        their setup time
-     - +0.5 to +1.8 ps (latency 665.0 to 709.8 ps)
+     - −7.3 to −7.0 ps (latency 627.1 to 645.0 ps)
    * - Partition core clock
      - ``core_clk`` of the 4 ``llr_port`` (top)
-     - −308.2 ps
+     - −280.6 ps
      - Hung ahead by the partition's mean insertion, so that its flops fall in line with the top's
-     - −348.3 to −286.6 ps (latency 370.0 to 431.6 ps)
+     - −270.3 to −234.6 ps (latency 364.2 to 399.8 ps)
    * - Partition PCS clock
      - ``pcs_clk`` of the 4 ``llr_port`` (top)
-     - −111.3 ps
+     - −103.9 ps
      - Hung ahead by the partition's mean insertion, so that its flops fall in line with the top's
-     - −129.8 to +10.1 ps (latency 243.5 to 571.7 ps)
+     - −96.5 to −2.9 ps (latency 261.1 to 530.2 ps)
 
 An early clock at a macro also eases hold on its inputs, and it takes the offset from their setup.
 The macro inputs are therefore driven straight from flops. Every figure in this table rests on the
 typical-only SRAM views and is an estimate. The achieved offsets are those of the routed top (run
-T28) with its routed partitions (P15), read by the own clock tree check (``make clock-tree``) flat
+T37) with its routed partitions (P39), read by the own clock tree check (``make clock-tree``) flat
 through both levels at SS on signoff's extraction, each against the mean arrival at its own level's
-flops. The ranges span the four partitions or the sixteen banks. The banks, the index macros (by
-0.7 ps), and the partitions' clock pins miss the 20 ps tolerance, which the run records list.
+flops. The partitions' clock pins are planned ahead by P39's mean insertion. The ranges span the four
+partitions or the sixteen banks. Eight of the banks, three of the partitions' core clock pins and
+the PCS clock pins of ``u_port0`` and ``u_port1`` miss the 20 ps tolerance, which the run records
+list. On the partition alone (run P40) the index macros come at −84.6 to −81.9 ps and the bitmap's
+read clock at −64.5 ps.
 
 How the trees are built
 ~~~~~~~~~~~~~~~~~~~~~~~

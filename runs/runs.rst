@@ -903,3 +903,83 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      - flow of 0beb243 on P39's final views: tree stage -15.2 / -54.6 / -11.3 ps, worst offset error -20.7 ps on the tree stage's estimates; worst sw0_rx_tready into u_port0; not routed; record "Partition: clock nets on M4 and M5, a one-hot head select, and setup repair on the routed database"
+   * - T37
+     - llr_top
+     - final, GDS
+     - -73.3
+     -
+     - -75.8
+     - 0
+     - 21
+     -
+     - flow of 498b967: T36's global route on P39 routed to pass 8 in 3,090 s on thirteen threads, 21 markers (18,863 after the first pass), 4 of them shorts at x 277 um, y 205 to 206 um beside the notch; not repaired; record "Partition: a pointer copy for each slice of the head word, hold repair before and after routing, and the top on P39"
+   * - T37
+     - llr_top
+     - signoff
+     - -73.3
+     -
+     - -80.3
+     - 0
+     - 21
+     - 7,708.9
+     - same run: whole signoff run with --record, SIGNOFF OPEN, 22 passed; open routing (its rule tile 13-1 killed for memory; run again on its own, 7 of 10 items fail), DRC (M4.W.3, 158), LVS (3 shorts, the n-well item), slack (hold -80.3 ps at FF on scan_in[8] into u_port0), clocks (pcs_clk1 port skew 132.7 ps, clock slew 125.0 ps), electrical (564 slew misses), levels; hold buffers 3.14%, SLVT 1.44%, scan passes on 44 chains; flat timing -114.3 ps setup (2,223 endpoints), hold -46.5 ps at slow and -65.7 ps at fast; core_clk insertion 641.6 ps mean, 801.0 ps latest, skew 165.0 ps; same record
+   * - P40
+     - llr_port
+     - global route
+     - -21.0
+     - -598.5
+     - -61.5
+     - 0
+     -
+     - 9,044.7
+     - flow of 6bc69c2 with the RTL of b95a212: a copy of the read pointer for each 32-bit slice of the head word (32 flops, 52,075 synthesized cells); placement -3.5 / -13.0 / -1.4 ps, tree -0.2 / -0.2 / -13.8 ps; worst st_rd_data_valid into entry 2's clock gate; same record
+   * - P41g
+     - llr_port
+     - global route
+     - -127.9
+     - -1,194.3
+     - -107.1
+     - 0
+     -
+     -
+     - trial on P40's tree database: hold repaired in the global route's first round with 15 ps to spare (2,782 hold buffers for 6,251 endpoints), a second round for setup; both rounds' legalization failed on replay FIFO entry registers (DPL-0036) and the wider search moved cells far; not kept; same record
+   * - P40
+     - llr_port
+     - final, GDS
+     - -53.0
+     - -267.6
+     - -62.3
+     - 0
+     - 6
+     -
+     - detailed route 30 passes in 3,539 s on twelve threads (a first attempt was killed for memory in pass 17, with the same counts up to there), 6 markers, all at the odd index macro's upper right corner; not repaired; 819 slew misses on the flow's extraction; same record
+   * - P41
+     - llr_port
+     - ECO route
+     -
+     -
+     -
+     -
+     - 812
+     -
+     - ECO of P40's routed database with hold, setup and slew repair (1,628 hold buffers, 79 buffers, 40 resized cells), every net routed again from the guides: 34,118 markers after the first pass and 812 after the tenth (P40: 29,156 and 113), stopped; the repair stays off; same record
+   * - P40
+     - llr_port
+     - signoff
+     - -57.2
+     -
+     - -62.3
+     - 0
+     - 6
+     - 9,728.7
+     - same run: whole signoff run with --record, SIGNOFF OPEN, 23 passed (LVS and DRC clean); open routing (6 markers), slack (setup -57.2 ps, 42 endpoints; hold -62.6 ps at TT), clocks (port skew 83.8 ps, clock slew 89.8 ps), electrical (819 slew misses); hold buffers 5.74%, SLVT 3.61%, scan passes on 9 chains; flat timing -57.2 / -62.3 ps; clock tree skew 129.1 ps at SS and 93.9 ps at FF, insertion 351.3 ps mean and 435.1 ps latest, offsets within 15.5 ps; same record
+   * - T38
+     - llr_top
+     - global route
+     - -72.7
+     - -640.6
+     - -18.3
+     - 0
+     -
+     -
+     - flow of 498b967 on P40's final views (floorplan 393.120 x 765.180 um with the wider partition): tree stage -29.7 / -161.1 / -3.0 ps; record "Partition: a pointer copy for each slice of the head word, hold repair before and after routing, and the top on P39"

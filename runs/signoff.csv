@@ -1,19 +1,19 @@
 name,figure,value
 llr_port,bench_nack_to_mac_cycles,14
 llr_port,bench_port_beats_pct,100
-llr_port,cell_area_um2,9790.24
-llr_port,core_area_um2,15871.5
-llr_port,die_area_um2,16420.4
+llr_port,cell_area_um2,9728.68
+llr_port,core_area_um2,15891.9
+llr_port,die_area_um2,16441.1
 llr_port,excepted_endpoints,868
 llr_port,exceptions,23
-llr_port,hold_slack_ns,-0.06261
+llr_port,hold_slack_ns,-0.062574
 llr_port,max_delays_ns,1
 llr_port,period_ns,1
-llr_port,power_mw,40.6272
-llr_port,setup_slack_ns,-0.114984
-llr_port,synth_cells,51948
-llr_port,timed_endpoints,56816
-llr_port,wire_length_um,450962
+llr_port,power_mw,40.4898
+llr_port,setup_slack_ns,-0.057158
+llr_port,synth_cells,52075
+llr_port,timed_endpoints,56944
+llr_port,wire_length_um,431738
 llr_top,bench_nack_to_mac_cycles,14
 llr_top,bench_port_beats_pct,100
 llr_top,cell_area_um2,7708.88

@@ -17,55 +17,65 @@ both levels, the model checking and the design review.
 ## Status
 
 The design is **not signed off**. Both levels are routed and streamed to GDS: the partition,
-`llr_port`, as P39 with the flow of commit a5671c5, and the top, `llr_top`, as T35 on the earlier
-partition P37 with the flow of 790efcd. The top has since run to its global route on P39 (T36) and
-was not routed on it. Since T35 the top's detailed route runs to pass 8, which has not been run. The figures come from the runs recorded in [runs/](runs/runs.rst),
-each named there with the commit of its flow, and every miss is listed in `signoff/pending`.
-Figures that rest on the SRAMs' typical-only Liberty are estimates.
+`llr_port`, as P40 with the flow of commit 6bc69c2, and the top, `llr_top`, as T37 on the earlier
+partition P39 with the flow of 498b967. The top has not been routed on P40. The figures come from
+the runs recorded in [runs/](runs/runs.rst), each named there with the commit of its flow, and every
+miss is listed in `signoff/pending`. Figures that rest on the SRAMs' typical-only Liberty are
+estimates.
 
-The partition's whole `signoff run` (P39, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 23
-checks pass, LVS and DRC among them, and routing (9 markers, 8 at an index macro's corner), slack
-(-115.0 ps setup, -62.6 ps hold at FF), clocks (port skew 95.2 ps against 50 ps, clock slew 91.3 ps
-against 60 ps at TT) and electrical (958 slew misses) stay open. Its clock nets above the leaves now
-route on M4 and M5, whose resistance the tree stage assumes. Against P37 that took the hold miss from
--77.7 to -62.6 ps and the port skew from 122.2 to 95.2 ps, and cost 14.8 ps of setup on the head
-word's path into the gated `mac_tx` register. The routed database is not repaired: the ECO's setup
-and slew repair met setup on its estimates with 68 resized cells and 74 buffers, but its route lost
-a scan enable pin's access point and began anew, and was stopped. The top's detailed route (T35) left
-27 markers after six passes. Its whole `signoff run` (about 58 minutes) ends in SIGNOFF OPEN: 22
-checks pass, and routing (27 markers), DRC (M4.W.3 alone, 158 shapes), LVS (6 shorts, and the n-well
-item below), slack (setup -76.0 ps, hold -78.9 ps at FF), clocks (the PCS clocks' port skew, 77.6 ps
-against 64 ps) and levels stay open. The records "Partition: clock nets on M4 and M5, a one-hot head
-select, and setup repair on the routed database" and "Partition: flops moved to nearer leaves, the
-routed database's repair, and the top on P37" have the figures, and the table below gives P39's and
-T35's where they were measured.
+The partition's whole `signoff run` (P40, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 23
+checks pass, LVS and DRC among them, and routing (6 markers, all at an index macro's corner), slack
+(-57.2 ps setup on 42 endpoints, -62.3 ps hold at FF), clocks (port skew 83.8 ps against 50 ps, clock
+slew 89.8 ps against 60 ps at TT) and electrical (819 slew misses) stay open. P39's setup miss
+(-115.0 ps) was the replay FIFO's head select, whose read pointer drove every entry through a chain
+of seven buffers. Each 32-bit slice of the head word now has its own copy of the pointer, which took
+the global route from -85.9 to -21.0 ps. The routed database is not repaired. Hold repair on the
+global route (P41g) had no room beside the packed replay FIFO and broke setup, as in P20. On the routed
+database (P41) the repair placed its 1,628 hold buffers, but a route of every net from the guides was
+still at 812 markers after ten passes and was stopped.
 
-RTL freeze: the RTL is frozen at commit 1628d15, the last commit that changed `rtl/`. One change
-was tried from the partition's setup report (one-hot copies of the replay FIFO's read pointer, run
-P38); its global route overflowed and it was reverted. From here on, an RTL change needs a reason
-from a report, a review finding or a failing test.
+The top's detailed route on P39 (T37) left 21 markers after eight passes. Its whole `signoff run`
+ends in SIGNOFF OPEN: 22 checks pass, and routing, DRC (M4.W.3 alone, 158 shapes), LVS (3 shorts,
+and the n-well item below), slack (setup -73.3 ps, hold -80.3 ps at FF), clocks (the PCS clocks'
+port skew, 132.7 ps against 64 ps), electrical and levels stay open. In that run one rule tile of the
+routing check was killed by the kernel for memory while the partition routed beside it, and the
+check was run again on its own: 7 of its 10 items fail on the route's 21 markers. The records "Partition: a pointer copy for each slice
+of the head word, hold repair before and after routing, and the top on P39" and "Partition: clock
+nets on M4 and M5, a one-hot head select, and setup repair on the routed database" have the figures,
+and the table below gives P40's and T37's where they were measured.
+
+The mutation check's survivors: the control draw now catches 20 of 20, since the PCS reset run
+sweeps resets around a failing control word. The full draw leaves one of 30, `replay_bytes[0]` stuck
+at 1 in the byte-enable comparator of byte 14 in `llr_tx_mux.sv`. That comparison of a 5-bit count
+with 14 does not depend on bit 0, so the mutant changes nothing, but the command's proof of it ran
+out of time and it is counted as a survivor.
+
+RTL freeze: the RTL was frozen at commit 1628d15. One change has been made since, with its reason
+from the partition's setup report: the pointer copies of commit b95a212 (run P40). A first try from
+the same report, one-hot copies of the pointer (run P38), overflowed the global route and was
+reverted. An RTL change needs a reason from a report, a review finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -115.0 ps in signoff on the routed partition, 119 endpoints (P39; P37: -100.2 ps); top: -76.0 ps in signoff on the routed top, 92 endpoints (T35 on P37; T28: -133.4 ps); flat across both levels -112.7 ps, 1,904 endpoints (T35 with P37) | signoff, `make flat-timing`, estimates |
-| Hold at SS and FF | partition: -62.6 ps at FF and -47.6 ps at SS in signoff (P39; P37: -77.7 and -67.5 ps), no repair after the tree; top: -78.9 ps at FF and -44.6 ps at SS in signoff (T35), on the partitions' PCS chain inputs (`scan_in[8]` at FF); flat -67.5 ps at slow and -71.8 ps at fast (T35 with P37) | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 331.3 ps mean, 426.5 ps latest, skew 146.3 ps at SS on the routed partition (P39; P37: 333.8, 455.9 and 172.7 ps); top: 646.3 ps mean, 780.1 ps latest, skew 213.7 ps at SS, flat through both levels on the routed top (T35 with P37; T28: 688.6, 876.9 and 206.5 ps) | `make clock-tree` on signoff's extraction of P39 and T35 |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 7.1 ps on the routed partition (P39, index macros -86.1 to -84.1 ps against -80 ps); top: every bank and partition clock pin within 15.4 ps on the tree stage's estimates (T35), but on the routed top 10 of 16 banks 20.1 to 35.6 ps earlier than -100 ps, the partitions' core clock pins up to 48.7 ps late and two PCS clock pins about 103 ps late (T35 with P37) | `cts_schedule.txt`, own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 6.44%, 8,650 buffers (final database of P39); top: 2.95%, 3,115 buffers (final database of T35) | `make hold-buffers-port hold-buffers-top` on each level's final database |
-| SLVT at most 28% of cells | partition: 3.47% (final database of P39); top: 1.40% (T35) | `make slvt-port slvt-top` on the same databases |
-| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P39, estimate); top: 1.75% on VDD, 1.71% on VSS (T35, estimate; T28: 1.48% and 1.45%, before the M5 to M8 stacks were cut to 8 rows) | signoff ir |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -57.2 ps in signoff on the routed partition, 42 endpoints (P40; P39: -115.0 ps); top: -73.3 ps in signoff on the routed top, 99 endpoints (T37 on P39; T35: -76.0 ps); flat across both levels -114.3 ps, 2,223 endpoints (T37 with P39) | signoff, `make flat-timing`, estimates |
+| Hold at SS and FF | partition: -62.3 ps at FF and at SS in signoff (P40; P39: -62.6 and -47.6 ps), no repair after the tree; top: -80.3 ps at FF and -35.3 ps at SS in signoff (T37), on the partitions' PCS chain inputs (`scan_in[8]` at FF); flat -46.5 ps at slow and -65.7 ps at fast (T37 with P39) | signoff, `make flat-timing`, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 351.3 ps mean, 435.1 ps latest, skew 129.1 ps at SS on the routed partition (P40; P39: 331.3, 426.5 and 146.3 ps); top: 641.6 ps mean, 747.8 ps latest, skew 165.0 ps at SS, flat through both levels on the routed top (T37 with P39; T35: 646.3, 780.1 and 213.7 ps) | `make clock-tree` on signoff's extraction of P40 and T37 |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 15.5 ps on the routed partition (P40, index macros -84.6 to -81.9 ps against -80 ps, bitmap read clock -64.5 ps against -80 ps); top: on the routed top 8 of 16 banks 20.5 to 27.1 ps earlier than -100 ps, the partitions' core clock pins up to 46.0 ps late and two PCS clock pins about 100 ps late (T37 with P39) | own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 5.74%, 7,654 buffers (final database of P40); top: 3.14%, 3,320 buffers (final database of T37) | `make hold-buffers-port hold-buffers-top` on each level's final database |
+| SLVT at most 28% of cells | partition: 3.61% (final database of P40); top: 1.44% (T37) | `make slvt-port slvt-top` on the same databases |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P40, estimate); top: 1.75% on VDD, 1.71% on VSS (T37, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
-| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P39), the top's 44 on its final netlist with the partition's (T35) | `make scan-port scan-top` |
-| Partition about 25,000 cells, top about 16,000 | partition 51,948 synthesized (13,695 flops), top 28,047 (8,804 flops) | synthesis, signoff size |
+| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P40), the top's 44 on its final netlist with the partition's (T37) | `make scan-port scan-top` |
+| Partition about 25,000 cells, top about 16,000 | partition 52,075 synthesized (13,727 flops), top 28,047 (8,804 flops) | synthesis, signoff size |
 
 Measured outline of each level:
 
 | Level | Die (um) | Core (um) | Notes |
 |---|---|---|---|
-| `llr_port` | 128.034 x 128.250 | 125.874 x 126.090 | 53.9% starting utilization |
-| `llr_top` | 392.904 x 765.180 | | L shape: notch of 134.892 x 557.280 um at the upper right, 25.0% of the die |
+| `llr_port` | 128.196 x 128.250 | 126.036 x 126.090 | 54.0% starting utilization (P40) |
+| `llr_top` | 392.904 x 765.180 | | L shape: notch of 134.892 x 557.280 um at the upper right, 25.0% of the die (T37, on P39's outline) |
 
 The partition is about twice the planned size. It holds about 13,700 flops against the plan's 6,600:
 the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256 bits
