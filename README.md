@@ -168,9 +168,9 @@ It lints the RTL, runs the testbench of both levels through `signoff run --only 
 stitching, holds that database and the flow settings to the floorplan and scan rules, holds the
 partition's supply grid and macros to theirs (each check also shown failing on its bad inputs), runs
 `signoff run --early` on the placed partition and the synthesized top, the four-state reset check and
-the reference model's tests. It took 21 minutes 23 seconds on the 15-core build machine at the
-previous landing, most of it in the bench with mutants beside the partition's global placement, which
-is driven by routability as well as timing (618 s in the flow's own runs).
+the reference model's tests. On a clean clone with an empty home folder it took 14 minutes 27
+seconds on the 15-core build machine at this landing, while the top's detailed route ran beside it,
+most of it in the bench with mutants beside the partition's global placement.
 
 | Command | What it does |
 |---|---|
