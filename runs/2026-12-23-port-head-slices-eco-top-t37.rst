@@ -239,7 +239,13 @@ The top on P40 (T38)
 
 The top's flow ran again on P40's views. Its floorplan follows the partition's abstract, 0.162 um
 wider, to 393.120 x 765.180 um. The tree stage read -29.7 / -161.1 / -3.0 ps and the global route
--72.7 / -640.6 / -18.3 ps with no overflow (T36 on P39: -82.8 / -653.8 / -10.7 ps).
+-72.7 / -640.6 / -18.3 ps with no overflow (T36 on P39: -82.8 / -653.8 / -10.7 ps). Its detailed
+route left no marker after eight passes (19,172, 3,251, 2,196, 91, 39, 27, 27, 0), the first top
+route without one. On the flow's extraction it reads -116.5 / -4,657.1 / -68.0 ps with 495 slew
+misses (T37: -73.3 ps, -75.8 ps, 564). The worst path is new: the bank write data register
+``g_port[1].u_bank_ctrl.bank_wdata[14]`` reaches bank 2's ``wd_in[14]`` through eight placement
+buffers of 37 to 100 ps each, against the bank's clock, which is 100 ps early by its schedule. Where
+that register stands against its banks was not examined. T38 was not signed off in this session.
 
 Not run or not examined
 -----------------------
@@ -249,4 +255,4 @@ Not run or not examined
   44.16 um. P40's shorts are wires on M2 and M3 that overlap the macro's obstruction by 7 to 50 nm
   within 0.1 um of that corner, and one M4 wire beside the pin edge at y 43.45 um.
 - Why the legalization after P41g's hold repair raised the global route's hold miss to -107.1 ps.
-- The top's signoff on P40.
+- The top's signoff on P40 (T38), and the placement of its bank write data registers.

@@ -983,3 +983,13 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      - flow of 498b967 on P40's final views (floorplan 393.120 x 765.180 um with the wider partition): tree stage -29.7 / -161.1 / -3.0 ps; record "Partition: a pointer copy for each slice of the head word, hold repair before and after routing, and the top on P39"
+   * - T38
+     - llr_top
+     - final, GDS
+     - -116.5
+     - -4,657.1
+     - -68.0
+     - 0
+     - 0
+     -
+     - same run: detailed route to pass 8 in 3,397 s on thirteen threads, no marker left (19,172 after the first pass); not repaired; worst g_port[1].u_bank_ctrl.bank_wdata[14] into bank 2's wd_in[14] through eight placement buffers; 495 slew misses on the flow's extraction; not signed off; same record

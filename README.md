@@ -18,7 +18,9 @@ both levels, the model checking and the design review.
 
 The design is **not signed off**. Both levels are routed and streamed to GDS: the partition,
 `llr_port`, as P40 with the flow of commit 6bc69c2, and the top, `llr_top`, as T37 on the earlier
-partition P39 with the flow of 498b967. The top has not been routed on P40. The figures come from
+partition P39 with the flow of 498b967. The top was also routed on P40 (T38), with no route marker
+left, but reads -116.5 ps of setup on the flow's extraction (a bank write data path) and was not
+signed off. The figures come from
 the runs recorded in [runs/](runs/runs.rst), each named there with the commit of its flow, and every
 miss is listed in `signoff/pending`. Figures that rest on the SRAMs' typical-only Liberty are
 estimates.
