@@ -56,8 +56,67 @@ set blockage [odb::dbBlockage_create $block [expr {[$notch xMin] - [dbu $left]}]
 $blockage setSoft
 puts [format "global_place: soft blockage over the notch's inner corner at (%.2f, %.2f)" [microns [$notch xMin]] [microns [$notch yMin]]]
 
+# Put the bank write data registers between the bank pins that they drive
+# Each bit of a bank controller's write data register drives the same data pin of its port's four banks,
+# which all face one channel. The placer left port 1's registers in the arm, 110 to 380 um above the
+# band (run T38), and its worst setup path ran from there through eight buffers into bank 2, whose clock
+# comes early by its schedule. Each register, and the inverters and buffers between it and the banks, is
+# placed at the mean of the bank pins that it reaches, which lies in the channel, and held there while
+# the rest is placed, so that the placer's buffers go on the register's input side.
+set bank_write_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {u_bank_ctrl\.bank_wdata} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set cells [list $inst]
+  set pin_x {}
+  set pin_y {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          set box [$iterm getBBox]
+          lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          continue
+        }
+        if {[[$load getMaster] isSequential]} continue
+        lappend cells $load
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $pin_x] == 0} {
+    puts "global_place: [$inst getName] reaches no bank pin"
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$pin_x] / double([llength $pin_x]))}]
+  set y [expr {round([tcl::mathop::+ {*}$pin_y] / double([llength $pin_y]))}]
+  foreach cell $cells {
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+    $cell setPlacementStatus FIRM
+    lappend bank_write_cells $cell
+  }
+}
+puts "global_place: [llength $bank_write_cells] bank write data cells placed between their bank pins"
+
 # place globally, driven by timing
 global_placement -timing_driven -density $place_density
+foreach cell $bank_write_cells {
+  $cell setPlacementStatus PLACED
+}
 puts "global_place: done"
 
 # Put the PCS edge registers beside their pins
