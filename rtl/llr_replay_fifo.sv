@@ -123,13 +123,20 @@ module llr_replay_fifo (
       entry_data[read_slice_ptr_q[slice]][slice*SLICE_BITS +: SLICE_BITS];
   end
 
-  // check the pointer copies
+  // Check the pointer copies once a reset has set them
+  // Until then they hold their power-up values, which need not agree.
+`ifndef SYNTHESIS
+  bit copies_set = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (read_slice_ptr_q == {SLICES{read_ptr_q}})
+    if (!rst_n) begin
+      copies_set <= 1'b1;
+    end else begin
+      assert (!copies_set || read_slice_ptr_q == {SLICES{read_ptr_q}})
         else $error("replay head pointer copies disagree");
     end
   end
+`endif
 
   assign head_seq = entry_seq_q[read_ptr_q];
   assign head_last = entry_last_q[read_ptr_q];
