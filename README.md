@@ -55,10 +55,11 @@ out of time and it is counted as a survivor.
 RTL freeze: the RTL was frozen at commit 1628d15. Two changes have been made since. The pointer
 copies of the replay FIFO's head word (commit b95a212, run P40) have their reason from the
 partition's setup report. A first try from the same report, one-hot copies of the pointer (run P38),
-overflowed the global route and was reverted, as was a clock gate for each 32-bit slice of the FIFO's
-entries, tried from the partition's hold report (run P42). The copies' assertion now waits for the first reset,
-because the top's gate-level bench failed on it from random power-up values (run T38); the change is
-outside synthesis. An RTL change needs a reason from a report, a review finding or a failing test.
+overflowed the global route and was reverted, as was a clock gate for each 32-bit slice of the
+FIFO's entries, tried from the partition's hold report (run P42). The copies' assertion now waits
+for the first reset, because the top's gate-level bench failed on it from random power-up values
+(run T38); the change is outside synthesis. An RTL change needs a reason from a report, a review
+finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
