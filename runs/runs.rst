@@ -993,3 +993,53 @@ where the stage reached has none yet. The records named in the last column give 
      - 0
      -
      - same run: detailed route to pass 8 in 3,397 s on thirteen threads, no marker left (19,172 after the first pass); not repaired; worst g_port[1].u_bank_ctrl.bank_wdata[14] into bank 2's wd_in[14] through eight placement buffers; 495 slew misses on the flow's extraction; not signed off; same record
+   * - T38
+     - llr_top
+     - signoff
+     - -116.5
+     -
+     - -68.7
+     - 0
+     - 0
+     - 7,686.1
+     - same run: whole signoff run with --record, SIGNOFF FAIL, 21 passed; routing and the LVS shorts pass; failed gatesim (the pointer-copy assertion, 0 of 24; 24 of 24 with the assertion that waits for a reset, gatesim alone), and the two pending rows that nothing fails under; open DRC (M4.W.3, 160), slack (setup 224 endpoints; hold -49.8 ps at TT, -40.3 ps at SS), clocks (pcs_clk1 port skew 92.6 ps, clock slew 132.6 ps), electrical (495 slew misses), levels; hold buffers 2.77%, SLVT 1.39%, scan passes on 44 chains; flat timing -116.5 ps setup (1,207 endpoints), hold -59.7 ps at slow and -63.7 ps at fast; core_clk insertion 641.8 ps mean, 789.5 ps latest, skew 150.2 ps; record "Top: the bank write registers in their channel, a repair of the routed top, and two partition tree trials"
+   * - P42
+     - llr_port
+     - global route
+     - -75.0
+     - -1,105.8
+     - -49.9
+     - 118
+     -
+     - 9,061.8
+     - trial, RTL with a clock gate for each 32-bit slice of a replay FIFO entry (128 gates in place of 16, 52,205 synthesized cells); tree 0.0 / 0.0 / -4.7 ps; core_clk at the flops 405.4 ps mean and 504.3 ps latest on the global route (P40: 382.1 and 473.4), the FIFO entries 367.4 to 484.0 ps; worst u_replay_fifo.read_ptr_q[0] into mac_tx_tkeep[28]; the detailed route started on the overflow and was stopped after five passes (36,833, 12,456, 11,816, 6,019, 5,069 markers; P40: 29,156 to 261); RTL not kept; same record
+   * - P43
+     - llr_port
+     - global route
+     - -33.2
+     - -764.6
+     - -57.8
+     - 38
+     -
+     -
+     - trial on P40's placement: the tree builder's buffers at branch points of branches over 30 um (-branching_point_buffers_distance); 5,148 hold buffers at the tree stage (P40: 7,654); core_clk at the flops 448.8 ps mean and 536.0 ps latest on the global route (P40: 382.1 and 473.4), the FIFO entries 426.5 to 536.0 ps; not kept; same record
+   * - T39
+     - llr_top
+     - global route
+     - -52.2
+     - -366.7
+     - -9.9
+     - 0
+     -
+     - 8,151.5
+     - flow of 83472a0 on P40's final views: each bank write data register held at the mean of its four bank pins through global placement (2,048 cells, registers and their inverters); placement 83.1 ps (T38: 55.9), tree stage -26.5 / -80.1 / -7.9 ps (T38: -29.7 / -161.1 / -3.0); worst sw1_rx_tready into u_port1, no bank write path among the worst; same record
+   * - T39
+     - llr_top
+     - final, GDS
+     - -67.9
+     - -981.9
+     - -51.0
+     - 0
+     - 6
+     -
+     - same run: detailed route to pass 8 in 3,122 s on thirteen threads, 6 markers (18,412 after the first pass), all at x 278 um, y 206 to 207 um beside the notch's inner corner (PCS 0 transmit data against VDD, one M2 short); worst u_port0 into g_port[0].u_write_link.middle_data[82]; 738 slew misses on the flow's extraction; the ECO stage's repair (flow of c961158) inserted 551 buffers for 538 slew misses and stopped at its setup repair's first move with GRT-0703, and is off again (71ad0d4), so the routed database stands; same record

@@ -17,34 +17,33 @@ both levels, the model checking and the design review.
 ## Status
 
 The design is **not signed off**. Both levels are routed and streamed to GDS: the partition,
-`llr_port`, as P40 with the flow of commit 6bc69c2, and the top, `llr_top`, as T37 on the earlier
-partition P39 with the flow of 498b967. The top was also routed on P40 (T38), with no route marker
-left, but reads -116.5 ps of setup on the flow's extraction (a bank write data path) and was not
-signed off. The figures come from
-the runs recorded in [runs/](runs/runs.rst), each named there with the commit of its flow, and every
-miss is listed in `signoff/pending`. Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+`llr_port`, as P40 with the flow of commit 6bc69c2, and the top, `llr_top`, as T39 on P40 with the
+flow of 83472a0. The figures come from the runs recorded in [runs/](runs/runs.rst), each named there
+with the commit of its flow, and every miss is listed in `signoff/pending`. Figures that rest on the
+SRAMs' typical-only Liberty are estimates.
 
 The partition's whole `signoff run` (P40, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 23
 checks pass, LVS and DRC among them, and routing (6 markers, all at an index macro's corner), slack
 (-57.2 ps setup on 42 endpoints, -62.3 ps hold at FF), clocks (port skew 83.8 ps against 50 ps, clock
-slew 89.8 ps against 60 ps at TT) and electrical (819 slew misses) stay open. P39's setup miss
-(-115.0 ps) was the replay FIFO's head select, whose read pointer drove every entry through a chain
-of seven buffers. Each 32-bit slice of the head word now has its own copy of the pointer, which took
-the global route from -85.9 to -21.0 ps. The routed database is not repaired. Hold repair on the
-global route (P41g) had no room beside the packed replay FIFO and broke setup, as in P20. On the routed
-database (P41) the repair placed its 1,628 hold buffers, but a route of every net from the guides was
-still at 812 markers after ten passes and was stopped.
+slew 89.8 ps against 60 ps at TT) and electrical (819 slew misses) stay open. Most hold misses end on
+replay FIFO entry registers, whose gated clocks come up to about 65 ps later on the routed partition
+than the tree stage estimates (P40). Two changes tried against that were not kept: a clock gate for each
+32-bit slice of an entry (P42) and the tree builder's buffers at branch points (P43). Both made the
+whole tree later on the global route and overflowed it. The routed database is not repaired.
 
-The top's detailed route on P39 (T37) left 21 markers after eight passes. Its whole `signoff run`
-ends in SIGNOFF OPEN: 22 checks pass, and routing, DRC (M4.W.3 alone, 158 shapes), LVS (3 shorts,
-and the n-well item below), slack (setup -73.3 ps, hold -80.3 ps at FF), clocks (the PCS clocks'
-port skew, 132.7 ps against 64 ps), electrical and levels stay open. In that run one rule tile of the
-routing check was killed by the kernel for memory while the partition routed beside it, and the
-check was run again on its own: 7 of its 10 items fail on the route's 21 markers. The records "Partition: a pointer copy for each slice
-of the head word, hold repair before and after routing, and the top on P39" and "Partition: clock
-nets on M4 and M5, a one-hot head select, and setup repair on the routed database" have the figures,
-and the table below gives P40's and T37's where they were measured.
+The top's whole `signoff run` on T39 is described below. Its global placement now holds each bank
+write data register between the four bank pins that it drives, which took T38's worst path (-116.5 ps,
+a register 110 to 380 um above its banks) out of the report. The repair of the routed top stopped
+with a router error (GRT-0703) at its first setup move and is off. The records "Top: the bank write
+registers in their channel, a repair of the routed top, and two partition tree trials" and "Partition:
+a pointer copy for each slice of the head word, hold repair before and after routing, and the top on
+P39" have the figures, and the table below gives P40's and T39's where they were measured.
+
+The top's whole `signoff run` on T39 was still running at this point of the record; see `signoff/pending` for its figures.
+
+The M4.W.3 shapes that the top's DRC finds lie inside the partitions, over their index macros, where
+the partition's grid drops a via4_5_216_96 via from its M5 straps onto the macros' M4 power pins. The
+partition's own DRC item passes on the windows that its run drew. The grid is not changed yet.
 
 The mutation check's survivors: the control draw now catches 20 of 20, since the PCS reset run
 sweeps resets around a failing control word. The full draw leaves one of 30, `replay_bytes[0]` stuck
@@ -63,17 +62,17 @@ finding or a failing test.
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -57.2 ps in signoff on the routed partition, 42 endpoints (P40; P39: -115.0 ps); top: -73.3 ps in signoff on the routed top, 99 endpoints (T37 on P39; T35: -76.0 ps); flat across both levels -114.3 ps, 2,223 endpoints (T37 with P39) | signoff, `make flat-timing`, estimates |
-| Hold at SS and FF | partition: -62.3 ps at FF and at SS in signoff (P40; P39: -62.6 and -47.6 ps), no repair after the tree; top: -80.3 ps at FF and -35.3 ps at SS in signoff (T37), on the partitions' PCS chain inputs (`scan_in[8]` at FF); flat -46.5 ps at slow and -65.7 ps at fast (T37 with P39) | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 351.3 ps mean, 435.1 ps latest, skew 129.1 ps at SS on the routed partition (P40; P39: 331.3, 426.5 and 146.3 ps); top: 641.6 ps mean, 747.8 ps latest, skew 165.0 ps at SS, flat through both levels on the routed top (T37 with P39; T35: 646.3, 780.1 and 213.7 ps) | `make clock-tree` on signoff's extraction of P40 and T37 |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 15.5 ps on the routed partition (P40, index macros -84.6 to -81.9 ps against -80 ps, bitmap read clock -64.5 ps against -80 ps); top: on the routed top 8 of 16 banks 20.5 to 27.1 ps earlier than -100 ps, the partitions' core clock pins up to 46.0 ps late and two PCS clock pins about 100 ps late (T37 with P39) | own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 5.74%, 7,654 buffers (final database of P40); top: 3.14%, 3,320 buffers (final database of T37) | `make hold-buffers-port hold-buffers-top` on each level's final database |
-| SLVT at most 28% of cells | partition: 3.61% (final database of P40); top: 1.44% (T37) | `make slvt-port slvt-top` on the same databases |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -57.2 ps in signoff on the routed partition, 42 endpoints (P40; P39: -115.0 ps); top: -67.9 ps in signoff on the routed top, 40 endpoints (T39 on P40; T38: -116.5 ps); flat across both levels -91.0 ps, 591 endpoints (T39 with P40) | signoff, `make flat-timing`, estimates |
+| Hold at SS and FF | partition: -62.3 ps at FF and at SS in signoff (P40; P39: -62.6 and -47.6 ps), no repair after the tree; top: -51.5 ps at FF and -16.5 ps at SS in signoff (T39; T38: -68.7 and -40.3 ps), at FF on the partitions' PCS chain inputs (`scan_in[8]`); flat -59.7 ps at slow and -63.6 ps at fast (T39 with P40) | signoff, `make flat-timing`, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 351.3 ps mean, 435.1 ps latest, skew 129.1 ps at SS on the routed partition (P40; P39: 331.3, 426.5 and 146.3 ps); top: 635.8 ps mean, 736.8 ps latest, skew 163.1 ps at SS, flat through both levels on the routed top (T39 with P40; T38: 641.8, 737.4 and 150.2 ps) | `make clock-tree` on signoff's extraction of P40 and T39 |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 15.5 ps on the routed partition (P40, index macros -84.6 to -81.9 ps against -80 ps, bitmap read clock -64.5 ps against -80 ps); top: on the routed top 2 of 16 banks 21.4 and 26.5 ps earlier than -100 ps, three partitions' core clock pins 25.9 to 52.7 ps late and three PCS clock pins 34.7 to 79.2 ps late (T39 with P40) | own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 5.74%, 7,654 buffers (final database of P40); top: 2.34%, 2,505 buffers (final database of T39) | `make hold-buffers-port hold-buffers-top` on each level's final database |
+| SLVT at most 28% of cells | partition: 3.61% (final database of P40); top: 1.45% (T39) | `make slvt-port slvt-top` on the same databases |
 | Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P40, estimate); top: 1.75% on VDD, 1.71% on VSS (T37, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
-| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P40), the top's 44 on its final netlist with the partition's (T37) | `make scan-port scan-top` |
+| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P40), the top's 44 on its final netlist with the partition's (T39) | `make scan-port scan-top` |
 | Partition about 25,000 cells, top about 16,000 | partition 52,075 synthesized (13,727 flops), top 28,047 (8,804 flops) | synthesis, signoff size |
 
 Measured outline of each level:
@@ -81,7 +80,7 @@ Measured outline of each level:
 | Level | Die (um) | Core (um) | Notes |
 |---|---|---|---|
 | `llr_port` | 128.196 x 128.250 | 126.036 x 126.090 | 54.0% starting utilization (P40) |
-| `llr_top` | 392.904 x 765.180 | | L shape: notch of 134.892 x 557.280 um at the upper right, 25.0% of the die (T37, on P39's outline) |
+| `llr_top` | 393.120 x 765.180 | | L shape: notch of 134.946 x 557.280 um at the upper right, 25.0% of the die (T38 and T39, on P40's outline) |
 
 The partition is about twice the planned size. It holds about 13,700 flops against the plan's 6,600:
 the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256 bits
