@@ -171,3 +171,56 @@ the assertion change had altered the RTL's content. It was stopped at the partit
 placement, the partition's earlier checkpoints were put back from a copy of P40's, and the top's
 stages from the ECO on ran with the earlier RTL in the working tree. The top's synthesized netlist
 is the same with either RTL.
+
+T39 signoff
+-----------
+
+The whole run (2,728 s on eight jobs) ends in SIGNOFF FAIL with 21 checks passed; gatesim passes all
+24 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T38 on P40
+     - T39 on P40
+   * - setup at SS (ps, endpoints, total)
+     - -116.5, 224, 4.54 ns
+     - -67.9, 40, 0.95 ns
+   * - hold at FF / TT / SS (ps)
+     - -68.7 / -49.8 / -40.3
+     - -51.5 / -24.9 / -16.5
+   * - slew misses at SS / TT / FF
+     - 495 / 75 / 27
+     - 738 / 128 / 63
+   * - route markers, LVS shorts
+     - 0, 0
+     - 6, 1
+   * - DRC items failing
+     - M4.W.3 (160)
+     - M4.W.3 (158), M4.S.1 (2, at a marker)
+   * - PCS port skew at SS (worst clock)
+     - 92.6 ps (pcs_clk1)
+     - 154.3 ps (pcs_clk0)
+   * - flat setup / hold slow / hold fast (ps)
+     - -116.5 / -59.7 / -63.7
+     - -91.0 / -59.7 / -63.6
+   * - core_clk insertion mean / latest, skew (ps)
+     - 641.8 / 789.5, 150.2
+     - 635.8 / 788.9, 163.1
+   * - banks off their offset by over 20 ps
+     - 9 of 16
+     - 2 of 16
+   * - hold buffers, SLVT
+     - 2.77%, 1.39%
+     - 2.34%, 1.45%
+
+The setup miss is now the write link's middle stage of port 0, fed from u_port0's ``mac_tx`` outputs.
+The slew misses grew, and the worst now stand on PCS transmit registers at the notch
+(``pcs2_ctl_tx_data[56]``, 324.4 ps). The six markers, the LVS short and the M4.S.1 shapes are one
+spot beside the notch's inner corner, where the PCS transmit data of port 0 pass the VDD grid. The
+flat hold misses at fast are mostly inside the partitions, as in P40 alone. IR drop reads 1.75% on
+VDD and 1.70% on VSS (estimates).
+
+Not run: the repair of T39's routed database with buffers kept, and a detailed route with more passes
+around the notch's corner.

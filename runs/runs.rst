@@ -1043,3 +1043,13 @@ where the stage reached has none yet. The records named in the last column give 
      - 6
      -
      - same run: detailed route to pass 8 in 3,122 s on thirteen threads, 6 markers (18,412 after the first pass), all at x 278 um, y 206 to 207 um beside the notch's inner corner (PCS 0 transmit data against VDD, one M2 short); worst u_port0 into g_port[0].u_write_link.middle_data[82]; 738 slew misses on the flow's extraction; the ECO stage's repair (flow of c961158) inserted 551 buffers for 538 slew misses and stopped at its setup repair's first move with GRT-0703, and is off again (71ad0d4), so the routed database stands; same record
+   * - T39
+     - llr_top
+     - signoff
+     - -67.9
+     -
+     - -51.5
+     - 0
+     - 6
+     - 7,805.9
+     - same run: whole signoff run with --record (2,728 s on eight jobs), SIGNOFF FAIL, 21 passed, gatesim 24 of 24 with the assertion that waits for a reset; failed routing (7 of 10 items on the 6 markers), LVS (1 short, the n-well item) and the gatesim pending row; open DRC (M4.W.3, 158; M4.S.1, 2 at the marker), slack (40 setup endpoints; hold -24.9 ps at TT, -16.5 ps at SS), clocks (pcs_clk0 port skew 154.3 ps, clock slew 154.9 ps), electrical (738 slew misses), levels; hold buffers 2.34%, SLVT 1.45%, scan passes on 44 chains; flat timing -91.0 ps setup (591 endpoints), hold -59.7 ps at slow and -63.6 ps at fast; core_clk insertion 635.8 ps mean, 788.9 ps latest, skew 163.1 ps; same record

@@ -16,16 +16,16 @@ llr_port,timed_endpoints,56944
 llr_port,wire_length_um,431738
 llr_top,bench_nack_to_mac_cycles,14
 llr_top,bench_port_beats_pct,100
-llr_top,cell_area_um2,7686.11
+llr_top,cell_area_um2,7805.85
 llr_top,core_area_um2,298310
 llr_top,die_area_um2,300808
 llr_top,excepted_endpoints,26
 llr_top,exceptions,9
-llr_top,hold_slack_ns,-0.068722
+llr_top,hold_slack_ns,-0.051534
 llr_top,max_delays_ns,1
 llr_top,period_ns,1
-llr_top,power_mw,347.931
-llr_top,setup_slack_ns,-0.116488
+llr_top,power_mw,349.14
+llr_top,setup_slack_ns,-0.067868
 llr_top,synth_cells,28047
 llr_top,timed_endpoints,57275
-llr_top,wire_length_um,2.07206e+06
+llr_top,wire_length_um,2.1718e+06

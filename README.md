@@ -39,7 +39,12 @@ registers in their channel, a repair of the routed top, and two partition tree t
 a pointer copy for each slice of the head word, hold repair before and after routing, and the top on
 P39" have the figures, and the table below gives P40's and T39's where they were measured.
 
-The top's whole `signoff run` on T39 was still running at this point of the record; see `signoff/pending` for its figures.
+The top's whole `signoff run` on T39 ends in SIGNOFF FAIL: 21 checks pass, gatesim among them. It
+fails routing and LVS on the 6 markers that the detailed route left beside the notch's inner corner
+(one M2 short), and the gatesim row of the pending list, which nothing fails under any more. DRC
+(M4.W.3, 158 shapes, and M4.S.1 at the same marker), slack (setup -67.9 ps on 40 endpoints, hold
+-51.5 ps at FF), clocks (pcs_clk0's port skew 154.3 ps against 64 ps, clock slew 154.9 ps at TT),
+electrical (738 slew misses) and levels stay open, and the n-well item stays a 'tool:' row.
 
 The M4.W.3 shapes that the top's DRC finds lie inside the partitions, over their index macros, where
 the partition's grid drops a via4_5_216_96 via from its M5 straps onto the macros' M4 power pins. The
@@ -68,7 +73,7 @@ finding or a failing test.
 | Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 15.5 ps on the routed partition (P40, index macros -84.6 to -81.9 ps against -80 ps, bitmap read clock -64.5 ps against -80 ps); top: on the routed top 2 of 16 banks 21.4 and 26.5 ps earlier than -100 ps, three partitions' core clock pins 25.9 to 52.7 ps late and three PCS clock pins 34.7 to 79.2 ps late (T39 with P40) | own clock tree check |
 | Hold buffers under 8% of cell area (partition), 10% (top) | partition: 5.74%, 7,654 buffers (final database of P40); top: 2.34%, 2,505 buffers (final database of T39) | `make hold-buffers-port hold-buffers-top` on each level's final database |
 | SLVT at most 28% of cells | partition: 3.61% (final database of P40); top: 1.45% (T39) | `make slvt-port slvt-top` on the same databases |
-| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P40, estimate); top: 1.75% on VDD, 1.71% on VSS (T37, estimate) | signoff ir |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P40, estimate); top: 1.75% on VDD, 1.70% on VSS (T39, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
