@@ -24,20 +24,21 @@ SRAMs' typical-only Liberty are estimates.
 
 The partition's whole `signoff run` (P40, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 23
 checks pass, LVS and DRC among them, and routing (6 markers, all at an index macro's corner), slack
-(-57.2 ps setup on 42 endpoints, -62.3 ps hold at FF), clocks (port skew 83.8 ps against 50 ps, clock
-slew 89.8 ps against 60 ps at TT) and electrical (819 slew misses) stay open. Most hold misses end on
-replay FIFO entry registers, whose gated clocks come up to about 65 ps later on the routed partition
-than the tree stage estimates (P40). Two changes tried against that were not kept: a clock gate for each
-32-bit slice of an entry (P42) and the tree builder's buffers at branch points (P43). Both made the
-whole tree later on the global route and overflowed it. The routed database is not repaired.
+(-57.2 ps setup on 42 endpoints, -62.3 ps hold at FF), clocks (port skew 83.8 ps against 50 ps,
+clock slew 89.8 ps against 60 ps at TT) and electrical (819 slew misses) stay open. Most hold misses
+end on replay FIFO entry registers, whose gated clocks come up to about 65 ps later on the routed
+partition than the tree stage estimates (P40). Two changes tried against that were not kept: a clock
+gate for each 32-bit slice of an entry (P42) and the tree builder's buffers at branch points (P43).
+Both made the whole tree later on the global route and overflowed it. The routed database is not
+repaired.
 
-The top's whole `signoff run` on T39 is described below. Its global placement now holds each bank
-write data register between the four bank pins that it drives, which took T38's worst path (-116.5 ps,
-a register 110 to 380 um above its banks) out of the report. The repair of the routed top stopped
-with a router error (GRT-0703) at its first setup move and is off. The records "Top: the bank write
-registers in their channel, a repair of the routed top, and two partition tree trials" and "Partition:
-a pointer copy for each slice of the head word, hold repair before and after routing, and the top on
-P39" have the figures, and the table below gives P40's and T39's where they were measured.
+The top's global placement now holds each bank write data register between the four bank pins that
+it drives, which took T38's worst path (-116.5 ps, a register 110 to 380 um above its banks) out of
+the report. The repair of the routed top stopped with a router error (GRT-0703) at its first setup
+move and is off. The records "Top: the bank write registers in their channel, a repair of the routed
+top, and two partition tree trials" and "Partition: a pointer copy for each slice of the head word,
+hold repair before and after routing, and the top on P39" have the figures, and the table below
+gives P40's and T39's where they were measured.
 
 The top's whole `signoff run` on T39 ends in SIGNOFF FAIL: 21 checks pass, gatesim among them. It
 fails routing and LVS on the 6 markers that the detailed route left beside the notch's inner corner
