@@ -222,5 +222,7 @@ spot beside the notch's inner corner, where the PCS transmit data of port 0 pass
 flat hold misses at fast are mostly inside the partitions, as in P40 alone. IR drop reads 1.75% on
 VDD and 1.70% on VSS (estimates).
 
+The routed top's picture is ``runs/llr_top_final.png`` (T39); T38's is ``runs/llr_top_t38.png``.
+
 Not run: the repair of T39's routed database with buffers kept, and a detailed route with more passes
 around the notch's corner.
