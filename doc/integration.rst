@@ -38,8 +38,9 @@ port's ``pcs_clk``. The clocks must run during the reset.
 
 A core reset loses the frames that are outstanding on every port. After it, each port closes any
 frame that the reset cut, waits ``INIT_HOLDOFF`` cycles and exchanges INIT and INIT_ACK with its
-partner. Frames that the port delivered before the reset and had not yet acknowledged are delivered
-again. A PCS reset of one port loses only control words, which the protocol recovers.
+partner. Frames that the port delivered before the reset, or before its ``enable`` was cleared, and
+had not yet acknowledged are delivered again. A PCS reset of one port loses only control words,
+which the protocol recovers.
 
 Closing beats and the abort bit
 -------------------------------
@@ -63,7 +64,9 @@ What the switch must do
   a frame, and treat a frame with ``tuser[0]`` on its last beat as bad.
 - Send configuration frames with ``tuser[0]`` set, one command at a time per port, and take the
   response beat (``tuser[1]`` set) from ``sw_rx``. A configuration frame is served in every link
-  state, so you can read the counters or clear ``enable`` while the partner is silent.
+  state, so you can read the counters or clear ``enable`` while the partner is silent. A data frame
+  held at its first beat also holds the configuration frames behind it. Send the command on another
+  port in that case, because any port can address any target.
 - Keep ``sw_rx_tready`` high often enough that the 8-beat FIFO does not overflow. A frame cut by an
   overflow is delivered with the error bit and recovered by the protocol.
 

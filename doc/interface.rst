@@ -261,7 +261,7 @@ with number *s* is handled as follows:
    * - Condition
      - Outcome
    * - Window not set (after a core reset or while ``enable`` is 0, until INIT or INIT_ACK), or the
-       bitmap clear after an INIT is still running
+       bitmap clear after an INIT or a matching INIT_ACK (64 cycles) is still running
      - Dropped, counted in ``RX_DUPLICATES``
    * - (*s* − *c*) mod 4096 not in 1 to 2,048
      - Dropped, counted in ``RX_DUPLICATES``
@@ -287,7 +287,8 @@ sequence order. ``sw_rx_tvalid`` may be 0 inside a frame. An 8-beat FIFO absorbs
 ``sw_rx_tready``. When a beat arrives and the FIFO is full, the frame is cut: its last stored beat is
 marked with ``tlast`` and ``tuser[0]``, its remaining beats are dropped, it is not recorded, and it is
 counted in ``RX_ERRORS``. A frame whose first beat already finds the FIFO full is dropped whole and
-also counted in ``RX_ERRORS``. A cut frame is NACKed later like a lost one.
+also counted in ``RX_ERRORS``. A frame that the table in Frames from the MAC drops never enters the
+FIFO and counts only in ``RX_DUPLICATES``. A cut frame is NACKed later like a lost one.
 
 A configuration response is one beat between frames, never inside one. At a frame boundary a waiting
 response goes before the next frame.
@@ -357,8 +358,9 @@ Link states
        ignored.
    * - INIT_WAIT
      - 2
-     - INIT is sent on entry and again every ``REPLAY_TIMEOUT`` cycles, with the first sequence number
-       (0). Left on a matching INIT_ACK. Data frames from the switch are dropped.
+     - INIT is sent on entry and again every ``REPLAY_TIMEOUT`` cycles, but at most every second
+       cycle, with the first sequence number (0). Left on a matching INIT_ACK. Data frames from the
+       switch are dropped.
    * - UP
      - 3
      - Data frames are numbered, sent and stored. Replays and the replay timer run.
@@ -369,8 +371,9 @@ Link states
        Data frames from the switch are dropped. Left only by clearing and setting ``enable``.
 
 Clearing ``enable`` discards every outstanding frame, empties the replay queue, stops the timers and
-unsets the receive window. A frame already started on ``mac_tx`` or ``sw_tx`` is finished first.
-Setting ``enable`` enters HOLDOFF, and the next data frame is number 0.
+unsets the receive window. A frame already started on ``mac_tx`` is finished first. A data frame
+started on ``sw_tx`` but not yet on ``mac_tx`` is taken to its last beat, dropped and counted in
+``TX_DROPPED``. Setting ``enable`` enters HOLDOFF, and the next data frame is number 0.
 
 Receiving control words
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,7 +394,8 @@ Receiving control words
    * - INIT_ACK (echo *e*, oldest *o*)
      - In INIT_WAIT with *e* equal to the pending INIT's number: the link goes UP. If no INIT has set
        the receive window since the last core reset or ``enable``, the receive side also sets *c* =
-       *o* − 1 and *newest* = *c* and clears the bitmap. Otherwise the window set by the INIT is kept,
+       *o* − 1 and *newest* = *c* and clears the bitmap, dropping data frames during the clear as
+       after an INIT. Otherwise the window set by the INIT is kept,
        because it already counts from the partner's first number. Any other INIT_ACK is ignored.
    * - ACK (*a*)
      - In UP and DOWN: if *a* lies from the oldest outstanding number − 1 to the newest outstanding
@@ -399,7 +403,8 @@ Receiving control words
        restart when *a* moves. Otherwise, and in other states, the word is ignored.
    * - NACK (ref, ranges)
      - In UP: each number in the ranges that is outstanding is queued for replay, unless it is
-       already queued, its replay window is open (below) or the queue (8 numbers) is full, in which
+       already queued (from its request until the last store read of its replay is issued), its
+       replay window is open (below) or the queue (8 numbers) is full, in which
        case it is dropped without a count. Each number that is not outstanding is counted in
        ``NACK_STALE`` and dropped. Ignored in other states. A NACK never frees a frame.
 
@@ -466,7 +471,7 @@ Replay
 The replay timer runs in UP while frames are outstanding. When it reaches ``REPLAY_TIMEOUT`` it
 counts in ``REPLAY_TIMEOUTS``, queues the oldest outstanding frame for replay and starts again. A
 replay frame starts at a frame boundary on ``mac_tx`` once two of its beats are buffered. A queued
-number whose frame is freed before its replay starts is not replayed.
+number whose frame is freed before the first store read of its replay is not replayed.
 
 Delivery
 ~~~~~~~~
@@ -479,8 +484,8 @@ are:
 
 - A frame dropped by a state other than UP is never sent.
 - A frame outstanding or in progress at a core reset of its sender may be lost.
-- A frame that the partner delivered before its own core reset, and that was not yet acknowledged,
-  is delivered again after that reset.
+- A frame that the partner delivered before its own core reset or before its ``enable`` was cleared,
+  and that was not yet acknowledged, is delivered again once the link is back UP.
 
 Configuration
 -------------
@@ -589,8 +594,8 @@ Port registers
      - ``STATUS``
      - RO
      - 0x1
-     - [2:0] link state code, [4] receive window set, [27:16] cumulative ACK *c* (0 while the window
-       is not set)
+     - [2:0] link state code, [4] receive window set (0 while a bitmap clear runs), [27:16]
+       cumulative ACK *c* (0 while the window is not set)
    * - 0x20
      - ``TX_FRAMES``
      - RO
@@ -763,7 +768,8 @@ Where requests meet
      - In that priority, one word a cycle.
    * - Replay queue
      - NACK numbers and replay timer expiry
-     - A number already queued is not queued again. A full queue drops the number.
+     - A number counts as queued from its request until the last store read of its replay is issued,
+       and is not queued again meanwhile. A full queue drops the number.
    * - Configuration decoder
      - Commands from two or more ports
      - Round robin, one command at a time. Responses of different ports are independent, and their

@@ -88,8 +88,9 @@ frames start. If the partner's INIT has already set the receive window, because 
 starting, a later matching INIT_ACK leaves the window as it is. Setting it again would clear the bits
 of frames that were delivered and acknowledged in the meantime and that the partner has freed, so they
 could never be sent again. The reference model deadlocks in that way when both sides reset within a few
-tens of cycles of each other. Frames that were delivered before a core reset and not yet acknowledged
-are delivered again after it. This is the only case in which a frame reaches the switch twice.
+tens of cycles of each other. Clearing ``enable`` unsets the receive window as a core reset does.
+Frames that were delivered before either and not yet acknowledged are therefore delivered again
+afterwards. These are the only cases in which a frame reaches the switch twice.
 
 Partition units
 ---------------
