@@ -75,7 +75,7 @@ ci:
 	$(MAKE) lint
 	$(MAKE) -j 4 --output-sync=target ci-bench-top bench-port ci-port synth-top
 	$(MAKE) -j 5 --output-sync=target check-floorplan-ci check-floorplan-bad ci-early-port ci-early-top xcheck test-model \
-	  grid grid-bad
+	  grid grid-bad sync-scan sync-scan-bad
 
 ci-bench-top:
 	signoff run signoff/llr_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/llr_top.ci -j 6

@@ -91,8 +91,10 @@ set_output_delay {*}$pcs -max 600 [get_ports {scan_out[8]}]
 set_output_delay {*}$pcs -min 0 [get_ports {scan_out[8]}]
 
 # Synchronizer first stages
-# Every two-flop synchronizer (llr_sync2, llr_reset_sync) names its first stage meta.
-set sync_first [get_cells *.meta*]
+# Every two-flop synchronizer (llr_sync2, llr_reset_sync) names its first stage meta. The exceptions below
+# end at the D pins alone. Scan stitching puts each first stage on a chain of its own clock, so its scan
+# input keeps the setup and hold checks of that clock, and hold repair covers it.
+set sync_data [get_pins *.meta*/D]
 
 # Reset pins
 # The reset pins are asynchronous and reach only synchronizer first stages in this mode. Each gets an input
@@ -100,20 +102,20 @@ set sync_first [get_cells *.meta*]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock pcs_clk [get_ports pcs_rst_n]
 # Bound the reset wires to one core period so that both clocks see a reset edge within a cycle of each other.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n pcs_rst_n}] -to $sync_first
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n pcs_rst_n}] -to $sync_data
 # Drop the hold check of the asynchronous reset pins.
-set_false_path -hold -from [get_ports {core_rst_n pcs_rst_n}] -to $sync_first
+set_false_path -hold -from [get_ports {core_rst_n pcs_rst_n}] -to $sync_data
 
 # PCS crossings
 # Gray pointers and synchronized resets enter the other clock through synchronizers. Bound each path to one
 # core period, so that a pointer has settled a cycle before the second stage samples it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_data
 # Drop the hold check of the crossings into the PCS clock.
-set_false_path -hold -from [get_clocks core_clk] -to $sync_first
+set_false_path -hold -from [get_clocks core_clk] -to $sync_data
 # Bound the crossings into the core clock alike.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pcs_clk] -to $sync_first
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pcs_clk] -to $sync_data
 # Drop the hold check of the crossings into the core clock.
-set_false_path -hold -from [get_clocks pcs_clk] -to $sync_first
+set_false_path -hold -from [get_clocks pcs_clk] -to $sync_data
 
 # The FIFO words are written a cycle ahead of the Gray pointer that announces them and are read only after
 # that pointer has passed its synchronizer. Bound the read of each word to one core period.

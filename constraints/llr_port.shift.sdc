@@ -67,19 +67,21 @@ set_output_delay {*}$pcs -max 4000 $pcs_out
 set_output_delay {*}$pcs -min 0 $pcs_out
 
 # Synchronizer first stages
-# Every two-flop synchronizer (llr_sync2, llr_reset_sync) names its first stage meta.
-set sync_first [get_cells *.meta*]
+# Every two-flop synchronizer (llr_sync2, llr_reset_sync) names its first stage meta. The exceptions below
+# end at the D pins alone. Scan stitching puts each first stage on a chain of its own clock, so its scan
+# input keeps the setup and hold checks of that clock, and hold repair covers it.
+set sync_data [get_pins *.meta*/D]
 
 # PCS crossings
 # The functional crossings stay in the netlist while the chains shift. Bound them as in the functional
 # mode, so that no path between the two clocks is left to the edge alignment of two 10 ns clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_data
 # Drop the hold check of the crossings into the PCS clock.
-set_false_path -hold -from [get_clocks core_clk] -to $sync_first
+set_false_path -hold -from [get_clocks core_clk] -to $sync_data
 # Bound the crossings into the core clock alike.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pcs_clk] -to $sync_first
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pcs_clk] -to $sync_data
 # Drop the hold check of the crossings into the core clock.
-set_false_path -hold -from [get_clocks pcs_clk] -to $sync_first
+set_false_path -hold -from [get_clocks pcs_clk] -to $sync_data
 
 # Bound the FIFO words read in the other clock, which their Gray pointers qualify.
 set out_words [get_cells u_ctl_out_crossing.memory*]

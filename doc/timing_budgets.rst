@@ -165,7 +165,9 @@ state, synchronized reset pins) does so through a two-flop synchronizer, ``llr_s
 that name.
 
 The crossings keep their bound. They are never declared as clock groups or full false paths, which
-would remove it.
+would remove it. The exceptions end at the D pins of the first stages. Scan stitching puts each first
+stage on a chain of its own clock, so the path from its chain predecessor into its scan input is a
+same-clock path, and it keeps its setup and hold checks in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +176,7 @@ would remove it.
    * - Paths
      - Constraint
      - Reason
-   * - into a synchronizer first stage from the other clock
+   * - into the D pin of a synchronizer first stage from the other clock
      - ``set_max_delay 1000 -ignore_clock_latency``, ``set_false_path -hold``
      - A Gray pointer must settle within one core period, so that the second stage never sees more
        than one bit in change.
@@ -182,7 +184,7 @@ would remove it.
      - ``set_max_delay 1000 -ignore_clock_latency``, ``set_false_path -hold``
      - The word is written before the pointer that announces it and is read only after that pointer
        has passed the synchronizer, so it is stable when read.
-   * - from the reset pins to the synchronizer first stages
+   * - from the reset pins to the D pins of the synchronizer first stages
      - ``set_max_delay 1000 -ignore_clock_latency``, ``set_false_path -hold``
      - The pins are asynchronous. Each reaches the first stage of every domain within one core
        period, so all domains see the edge within a cycle of each other.
@@ -229,3 +231,8 @@ What was checked
 exceptions and sdc pass, and on the synthesized top, where constrained and exceptions pass. The early run
 reads the SDC with ideal clocks and no parasitics. Slack after the clock tree, the mean-arrival reference
 pins, clock latencies and the electrical checks need the routed layout, and were not run.
+
+``make sync-scan`` reads the partition's SDC of each mode on a netlist of six scan flops. The scan
+input of a first stage keeps its hold check at the fast corner and its setup check against the period
+at the slow corner, while the crossing into its D pin keeps its maximum delay and has no hold check.
+``make sync-scan-bad`` shows that the check fails when the exceptions end at the whole first stage.

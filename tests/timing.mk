@@ -9,7 +9,7 @@ TIMING_STA = TMPDIR=/tmp FLAT_THREADS=$(TIMING_THREADS) timeout $(TIMING_SECONDS
   sta -no_init -no_splash -exit
 
 .PHONY: flat-timing clock-tree flat-timing-slow flat-timing-fast clock-tree-slow clock-tree-fast \
-  flat-timing-bad clock-tree-bad timing-bad
+  flat-timing-bad clock-tree-bad timing-bad sync-scan sync-scan-bad
 
 # Inputs of each level
 # The checks read signoff's layout and parasitics of each level. FLAT_LEVEL=port times the partition alone.
@@ -95,3 +95,35 @@ clock-tree-bad:
 	@echo "clock-tree-bad: every bad input failed the check"
 
 timing-bad: flat-timing-bad clock-tree-bad
+
+# Show that the crossing exceptions leave the scan input of a synchronizer first stage timed
+# A netlist of six scan flops in tests/cases puts a first stage on a core_clk chain behind a pointer from
+# pcs_clk, and each mode's partition SDC is read on it. The bad input is the same SDC with the exceptions
+# taken to the whole first stage.
+SYNC_SCAN := $(TIMING_BUILD)/sync_scan
+SYNC_SCAN_STA = TMPDIR=/tmp timeout 300 sta -no_init -no_splash -exit
+SYNC_SCAN_MODES := func shift
+sync-scan:
+	@mkdir -p $(SYNC_SCAN)
+	@for mode in $(SYNC_SCAN_MODES); do \
+	  echo "sync-scan: the $$mode SDC"; \
+	  SYNC_MODE=$$mode SYNC_SDC=constraints/llr_port.$$mode.sdc $(SYNC_SCAN_STA) tests/cases/sync_scan.tcl \
+	    > $(SYNC_SCAN)/$$mode.log 2>&1; status=$$?; \
+	  grep -E "^(sync_scan:|PASS|FAIL)" $(SYNC_SCAN)/$$mode.log; \
+	  test $$status -eq 0 && grep -q "^PASS sync_scan: $$mode," $(SYNC_SCAN)/$$mode.log || exit 1; \
+	done
+
+sync-scan-bad:
+	@mkdir -p $(SYNC_SCAN)/bad
+	@for mode in $(SYNC_SCAN_MODES); do \
+	  echo "sync-scan-bad: the $$mode SDC with exceptions on the whole first stage must fail"; \
+	  sed -f tests/cases/sync_scan_cells.sed constraints/llr_port.$$mode.sdc > $(SYNC_SCAN)/bad/llr_port.$$mode.sdc; \
+	  if cmp -s constraints/llr_port.$$mode.sdc $(SYNC_SCAN)/bad/llr_port.$$mode.sdc; then \
+	    echo "sync-scan-bad: the patch no longer changes the $$mode SDC"; exit 1; fi; \
+	  if SYNC_MODE=$$mode SYNC_SDC=$(SYNC_SCAN)/bad/llr_port.$$mode.sdc $(SYNC_SCAN_STA) tests/cases/sync_scan.tcl \
+	      > $(SYNC_SCAN)/bad/$$mode.log 2>&1; then \
+	    echo "sync-scan-bad: the check passed the bad $$mode SDC"; exit 1; fi; \
+	  grep "^FAIL sync_scan: $$mode: no hold check on" $(SYNC_SCAN)/bad/$$mode.log || \
+	    { echo "sync-scan-bad: no missing hold check in the $$mode mode"; exit 1; }; \
+	done
+	@echo "sync-scan-bad: the check failed on both modes' bad SDC, as it must"

@@ -204,7 +204,13 @@ if {$flat_design eq "llr_top"} {
       flat_fault "pcs_clk$number does not reach $partition/pcs_clk"
     }
 
-    set copy_sync [get_cells $partition/*.meta*]
+    # Except the first stages' D pins alone, so that their scan inputs stay timed
+    # An empty list would turn each exception below into one from the whole clock.
+    set copy_sync [get_pins -quiet $partition/*.meta*/D]
+    if {[llength $copy_sync] == 0} {
+      flat_fault "no synchronizer first stage in $partition"
+      continue
+    }
     set_max_delay 1000 -ignore_clock_latency -through [get_pins "$partition/core_rst_n $partition/pcs_rst_n"] -to $copy_sync
     set_false_path -hold -through [get_pins "$partition/core_rst_n $partition/pcs_rst_n"] -to $copy_sync
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $copy_sync

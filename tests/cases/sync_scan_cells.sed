@@ -1,0 +1,1 @@
+s|^set sync_data \[get_pins \*\.meta\*/D\]$|set sync_data [get_cells *.meta*]|
