@@ -117,8 +117,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pcs_clk] -to $sync_da
 # Drop the hold check of the crossings into the core clock.
 set_false_path -hold -from [get_clocks pcs_clk] -to $sync_data
 
-# The FIFO words are written a cycle ahead of the Gray pointer that announces them and are read only after
-# that pointer has passed its synchronizer. Bound the read of each word to one core period.
+# A FIFO word is written at the same edge as the Gray pointer that announces it. The reader samples the
+# word at least two of its own cycles after the first synchronizer stage has seen that pointer. Bound the
+# read of each word to one core period, well inside those two cycles.
 set out_words [get_cells u_ctl_out_crossing.memory*]
 set in_words [get_cells u_ctl_in_crossing.memory*]
 set_max_delay 1000 -ignore_clock_latency -from $out_words -to [get_clocks pcs_clk]

@@ -182,8 +182,9 @@ same-clock path, and it keeps its setup and hold checks in both modes.
        than one bit in change.
    * - from a FIFO word (``memory``) to the reading clock
      - ``set_max_delay 1000 -ignore_clock_latency``, ``set_false_path -hold``
-     - The word is written before the pointer that announces it and is read only after that pointer
-       has passed the synchronizer, so it is stable when read.
+     - The word and the Gray pointer that announces it are written at the same write clock edge. The
+       reader samples the word at least two of its own cycles after its first synchronizer stage has
+       seen that pointer, and the bound of one core period keeps the word's path well inside them.
    * - from the reset pins to the D pins of the synchronizer first stages
      - ``set_max_delay 1000 -ignore_clock_latency``, ``set_false_path -hold``
      - The pins are asynchronous. Each reaches the first stage of every domain within one core
@@ -199,8 +200,11 @@ Scan and test
 
 The functional mode holds ``test_mode`` at 0 and ``scan_en`` at 0 by case analysis. The shift mode runs
 every clock at 10 ns and holds both at 1, so every flop shifts and every reset synchronizer passes its
-pin through. In shift mode the reset pins are therefore ordinary inputs of their clocks. Every port has
-a budget of 4000 ps in shift mode, which leaves the tester 4 ns on each side. The chains
+pin through. It also holds the reset pins (``core_rst_n`` and ``pcs_rst_n``, at the top ``pcs_rst_n0``
+to ``pcs_rst_n3``) at 1 by case analysis, as the tester keeps them deasserted through every shift. In
+test mode the pins reach the flops' synchronous resets directly, and only a capture cycle uses them, so
+no path from a reset pin is timed in shift mode. Every port has a budget of 4000 ps in shift mode,
+which leaves the tester 4 ns on each side. The chains
 (``scan_in[7:0]`` and ``scan_out[7:0]`` in ``core_clk``, bit 8 in ``pcs_clk`` at the partition, and at the
 top bits 9n to 9n+7 and 36 to 39 in ``core_clk``, 9n+8 and 40+n in ``pcs_clk{n}``) also carry a budget in
 the functional mode, because the scan input of a stitched flop is timed in both modes.
