@@ -86,19 +86,25 @@ ci-early-top:
 	signoff run signoff/llr_top.toml --early $(TOP_BUILD)/synth.v --out $(SIGNOFF_OUT)/llr_top.early -j 2
 
 # Sign off every level from the RTL to GDS
-# Each level's whole signoff run comes first, then the own checks on its final netlist and database: scan
-# shift, hold-buffer area, SLVT share, and flat timing and the clock tree in sta on signoff's netlist and
-# parasitics. The top's run needs the partition's, which its levels check reads.
+# Each level's whole signoff run comes first, then the own checks on its final netlist and database: flat
+# timing and the clock tree in sta on signoff's netlist and parasitics, then scan shift, hold-buffer area
+# and SLVT share. The hold-buffer check reads the flat timing's hold figures, so flat timing runs first, and
+# every check runs even when one before it fails. The top's run needs the partition's, which its levels
+# check reads.
 SIGNOFF_JOBS ?= 8
 signoff: signoff-port signoff-top
 signoff-port: final-port gds-port abstract-port
 	signoff run signoff/llr_port.toml --out $(SIGNOFF_OUT)/llr_port -j $(SIGNOFF_JOBS)
-	$(MAKE) scan-port hold-buffers-port slvt-port
-	$(MAKE) flat-timing clock-tree FLAT_LEVEL=port
+	status=0; \
+	  $(MAKE) -k flat-timing clock-tree FLAT_LEVEL=port || status=1; \
+	  $(MAKE) -k scan-port hold-buffers-port slvt-port || status=1; \
+	  exit $$status
 signoff-top: final-top gds-top abstract-top
 	signoff run signoff/llr_top.toml --out $(SIGNOFF_OUT)/llr_top -j $(SIGNOFF_JOBS)
-	$(MAKE) scan-top hold-buffers-top slvt-top xcheck-netlist
-	$(MAKE) flat-timing clock-tree FLAT_LEVEL=top
+	status=0; \
+	  $(MAKE) -k flat-timing clock-tree FLAT_LEVEL=top || status=1; \
+	  $(MAKE) -k scan-top hold-buffers-top slvt-top xcheck-netlist || status=1; \
+	  exit $$status
 
 # Collect the hand-off views of each level
 # GDS, LEF, Liberty at each corner (written without the SDC's drivers), netlist, SPEF and the SDC of each

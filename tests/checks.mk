@@ -33,7 +33,8 @@ xcheck-bad:
 
 # SLVT share and hold buffer area of each level
 # The databases are the final ones. Before the clock tree the hold check fails, because it cannot judge a
-# level that has had no hold repair.
+# level that has had no hold repair. It also fails as not judged while the level's flat timing finds hold
+# open at either corner, because closing hold adds buffers, so run flat timing first.
 SLVT_LIMIT_PCT ?= 28
 HOLD_PORT_LIMIT_PCT ?= 8
 HOLD_TOP_LIMIT_PCT ?= 10
@@ -41,14 +42,18 @@ SLVT_PORT_DB ?= build/llr_port/final.odb
 SLVT_TOP_DB ?= build/llr_top/final.odb
 HOLD_PORT_DB ?= build/llr_port/final.odb
 HOLD_TOP_DB ?= build/llr_top/final.odb
+HOLD_PORT_FIGURES ?= $(TIMING_BUILD)/port/flat_timing_slow.figures $(TIMING_BUILD)/port/flat_timing_fast.figures
+HOLD_TOP_FIGURES ?= $(TIMING_BUILD)/top/flat_timing_slow.figures $(TIMING_BUILD)/top/flat_timing_fast.figures
 slvt-port:
 	CHECK_DB=$(SLVT_PORT_DB) CHECK_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(CHECK_OPENROAD) flow/checks/slvt_share.tcl
 slvt-top:
 	CHECK_DB=$(SLVT_TOP_DB) CHECK_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(CHECK_OPENROAD) flow/checks/slvt_share.tcl
 hold-buffers-port:
-	CHECK_DB=$(HOLD_PORT_DB) CHECK_LIMIT_PCT=$(HOLD_PORT_LIMIT_PCT) $(CHECK_OPENROAD) flow/checks/hold_buffers.tcl
+	CHECK_DB=$(HOLD_PORT_DB) CHECK_LIMIT_PCT=$(HOLD_PORT_LIMIT_PCT) CHECK_HOLD_FIGURES="$(HOLD_PORT_FIGURES)" \
+	  $(CHECK_OPENROAD) flow/checks/hold_buffers.tcl
 hold-buffers-top:
-	CHECK_DB=$(HOLD_TOP_DB) CHECK_LIMIT_PCT=$(HOLD_TOP_LIMIT_PCT) $(CHECK_OPENROAD) flow/checks/hold_buffers.tcl
+	CHECK_DB=$(HOLD_TOP_DB) CHECK_LIMIT_PCT=$(HOLD_TOP_LIMIT_PCT) CHECK_HOLD_FIGURES="$(HOLD_TOP_FIGURES)" \
+	  $(CHECK_OPENROAD) flow/checks/hold_buffers.tcl
 
 # Write the bad databases from a copy of the placed partition, which has no clock tree
 CHECKS_BAD := $(CHECKS_BUILD)/bad
@@ -59,12 +64,13 @@ checks-bad-db:
 	cp $(CHECKS_BAD_BASE) $(CHECKS_BAD)/place.odb
 	CHECK_DB=$(CHECKS_BAD)/place.odb BREAK_OUT=$(CHECKS_BAD) $(CHECK_OPENROAD) tests/cases/checks_break.tcl
 
-# Run a check that must fail with a given message: target, script, database, limit, message
+# Run a check that must fail with a given message: target, script, database, limit, message, and optionally
+# more variables and a name for the log
 define expect_fail
-	@echo "$(1): $(2) on $(notdir $(3)) must fail"
-	@if CHECK_DB=$(3) CHECK_LIMIT_PCT=$(4) $(CHECK_OPENROAD) flow/checks/$(2).tcl > $(3).$(2).log 2>&1; then \
+	@echo "$(1): $(2) on $(notdir $(3))$(if $(7), with $(7) hold figures) must fail"
+	@if CHECK_DB=$(3) CHECK_LIMIT_PCT=$(4) $(6) $(CHECK_OPENROAD) flow/checks/$(2).tcl > $(3).$(2)$(if $(7),.$(7)).log 2>&1; then \
 	  echo "$(1): $(2) passed $(3)"; exit 1; fi
-	@grep -E "^FAIL $(2): .*$(5)" $(3).$(2).log || { echo "$(1): $(2) gave no FAIL line with '$(5)'"; exit 1; }
+	@grep -E "^FAIL $(2): .*$(5)" $(3).$(2)$(if $(7),.$(7)).log || { echo "$(1): $(2) gave no FAIL line with '$(5)'"; exit 1; }
 endef
 
 slvt-bad: checks-bad-db
@@ -74,17 +80,30 @@ slvt-bad: checks-bad-db
 	$(call expect_fail,$@,slvt_share,$(CHECKS_BAD)/missing.odb,$(SLVT_LIMIT_PCT),does not exist)
 	@echo "slvt-bad: every bad input failed the check"
 
-# The database with a clock tree and no hold buffer must pass, so that the failure on hold.odb comes
-# from its buffers alone.
+# The database with a clock tree and no hold buffer must pass with hold met, so that the failure on
+# hold.odb comes from its buffers alone, and the failures of tree.odb from the hold figures alone. The
+# figures are copied after the databases are written, because the check refuses figures older than its
+# database.
+HOLD_FIGURES_BAD := $(CHECKS_BAD)/figures
+hold_figures = CHECK_HOLD_FIGURES="$(HOLD_FIGURES_BAD)/$(1)_slow.figures $(HOLD_FIGURES_BAD)/$(2)_fast.figures"
 hold-buffers-bad: checks-bad-db
-	CHECK_DB=$(CHECKS_BAD)/tree.odb CHECK_LIMIT_PCT=$(HOLD_PORT_LIMIT_PCT) $(CHECK_OPENROAD) flow/checks/hold_buffers.tcl \
-	  > $(CHECKS_BAD)/tree.odb.hold_buffers.log 2>&1
+	@mkdir -p $(HOLD_FIGURES_BAD)
+	cp tests/cases/hold_met_slow.figures tests/cases/hold_met_fast.figures tests/cases/hold_open_fast.figures $(HOLD_FIGURES_BAD)
+	sed 's/^hold_wns_ps .*/hold_wns_ps -/' tests/cases/hold_met_fast.figures > $(HOLD_FIGURES_BAD)/unparsed_fast.figures
+	cp tests/cases/hold_met_fast.figures $(HOLD_FIGURES_BAD)/stale_fast.figures
+	touch -d "$$(date -r $(CHECKS_BAD)/tree.odb '+%F %T') 1 hour ago" $(HOLD_FIGURES_BAD)/stale_fast.figures
+	CHECK_DB=$(CHECKS_BAD)/tree.odb CHECK_LIMIT_PCT=$(HOLD_PORT_LIMIT_PCT) $(call hold_figures,hold_met,hold_met) \
+	  $(CHECK_OPENROAD) flow/checks/hold_buffers.tcl > $(CHECKS_BAD)/tree.odb.hold_buffers.log 2>&1
 	@grep "^PASS hold_buffers:" $(CHECKS_BAD)/tree.odb.hold_buffers.log
-	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/hold.odb,$(HOLD_PORT_LIMIT_PCT),hold buffers)
-	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/place.odb,$(HOLD_PORT_LIMIT_PCT),no clock tree)
-	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/unparsed.odb,$(HOLD_PORT_LIMIT_PCT),no flavour suffix)
-	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/empty.odb,$(HOLD_PORT_LIMIT_PCT),no standard cells)
-	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/missing.odb,$(HOLD_PORT_LIMIT_PCT),does not exist)
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/tree.odb,$(HOLD_PORT_LIMIT_PCT),not judged: .* hold open by 62.3 ps at fast,$(call hold_figures,hold_met,hold_open),open)
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/tree.odb,$(HOLD_PORT_LIMIT_PCT),not judged: hold figures .* do not exist,$(call hold_figures,hold_met,missing),missing)
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/tree.odb,$(HOLD_PORT_LIMIT_PCT),not judged: hold slack '-' .* is not a number,$(call hold_figures,hold_met,unparsed),unparsed)
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/tree.odb,$(HOLD_PORT_LIMIT_PCT),not judged: hold figures .* are older than,$(call hold_figures,hold_met,stale),stale)
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/hold.odb,$(HOLD_PORT_LIMIT_PCT),hold buffers,$(call hold_figures,hold_met,hold_met))
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/place.odb,$(HOLD_PORT_LIMIT_PCT),no clock tree,$(call hold_figures,hold_met,hold_met))
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/unparsed.odb,$(HOLD_PORT_LIMIT_PCT),no flavour suffix,$(call hold_figures,hold_met,hold_met))
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/empty.odb,$(HOLD_PORT_LIMIT_PCT),no standard cells,$(call hold_figures,hold_met,hold_met))
+	$(call expect_fail,$@,hold_buffers,$(CHECKS_BAD)/missing.odb,$(HOLD_PORT_LIMIT_PCT),does not exist,$(call hold_figures,hold_met,hold_met))
 	@echo "hold-buffers-bad: every bad input failed the check"
 
 checks-bad: xcheck-bad slvt-bad hold-buffers-bad

@@ -27,9 +27,11 @@ flat_inputs = $(if $(filter port,$(FLAT_LEVEL)),$(call flat_port_inputs,$(1)),$(
 # Run a check at one corner: target, script, corner
 # The run must end in a verdict, so that a crash or a time-out fails the target. The corners can run side by
 # side (make -j 2): each is one sta session, mostly on one core. The clock tree's table of offsets takes
-# every corner whose run has ended.
+# every corner whose run has ended. The figures of an earlier run are removed first, because the hold
+# buffer check reads them.
 define timing_corner
 	@mkdir -p $(TIMING_BUILD)/$(FLAT_LEVEL)
+	@rm -f $(TIMING_BUILD)/$(FLAT_LEVEL)/$(2)_$(3).figures
 	@echo "$(1): $(FLAT_LEVEL) at $(3)"
 	@set -o pipefail; $(call flat_inputs,$(3)) FLAT_OUT=$(TIMING_BUILD)/$(FLAT_LEVEL) $(TIMING_STA) flow/checks/$(2).tcl \
 	  2>&1 | tee $(TIMING_BUILD)/$(FLAT_LEVEL)/$(2)_$(3).log; status=$$?; \

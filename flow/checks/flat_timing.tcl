@@ -12,6 +12,8 @@ lappend report_lines "Flat timing of $flat_design at the $flat_corner corner"
 lappend report_lines ""
 lappend report_lines {*}[flat_input_lines]
 lappend report_lines [format "%-20s %s" "judged" [expr {[llength $judged] ? [lmap side $judged {dict get $check_names $side}] : "nothing, reported only"}]]
+dict set figures design $flat_design
+dict set figures corner $flat_corner
 dict set figures cells $leaf_count
 dict set figures unannotated_drivers [llength $unannotated]
 

@@ -72,7 +72,7 @@ finding or a failing test.
 | Hold at SS and FF | partition: -62.3 ps at FF and at SS in signoff (P40; P39: -62.6 and -47.6 ps), no repair after the tree; top: -51.5 ps at FF and -16.5 ps at SS in signoff (T39; T38: -68.7 and -40.3 ps), at FF on the partitions' PCS chain inputs (`scan_in[8]`); flat -59.7 ps at slow and -63.6 ps at fast (T39 with P40) | signoff, `make flat-timing`, estimates |
 | core_clk insertion at most 600 ps, skew at most 100 ps | partition: 351.3 ps mean, 435.1 ps latest, skew 129.1 ps at SS on the routed partition (P40; P39: 331.3, 426.5 and 146.3 ps); top: 635.8 ps mean, 736.8 ps latest, skew 163.1 ps at SS, flat through both levels on the routed top (T39 with P40; T38: 641.8, 737.4 and 150.2 ps) | `make clock-tree` on signoff's extraction of P40 and T39 |
 | Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 15.5 ps on the routed partition (P40, index macros -84.6 to -81.9 ps against -80 ps, bitmap read clock -64.5 ps against -80 ps); top: on the routed top 2 of 16 banks 21.4 and 26.5 ps earlier than -100 ps, three partitions' core clock pins 25.9 to 52.7 ps late and three PCS clock pins 34.7 to 79.2 ps late (T39 with P40) | own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | partition: 5.74%, 7,654 buffers (final database of P40); top: 2.34%, 2,505 buffers (final database of T39) | `make hold-buffers-port hold-buffers-top` on each level's final database |
+| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 5.74%, 7,654 buffers, measured on P40's final database, with hold open by 62.3 ps at FF; top: 2.34%, 2,505 buffers, measured on T39's final database, with hold open by 51.5 ps at FF in signoff and 63.6 ps flat | `make hold-buffers-port hold-buffers-top` on each level's final database, after `make flat-timing` gives its hold slack |
 | SLVT at most 28% of cells | partition: 3.61% (final database of P40); top: 1.45% (T39) | `make slvt-port slvt-top` on the same databases |
 | Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P40, estimate); top: 1.75% on VDD, 1.70% on VSS (T39, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
