@@ -165,7 +165,9 @@ state, synchronized reset pins) does so through a two-flop synchronizer, ``llr_s
 that name.
 
 The crossings keep their bound. They are never declared as clock groups or full false paths, which
-would remove it.
+would remove it. The exceptions end at the D pins of the first stages. Scan stitching puts each first
+stage on a chain of its own clock, so the path from its chain predecessor into its scan input is a
+same-clock path, and it keeps its setup and hold checks in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -174,15 +176,16 @@ would remove it.
    * - Paths
      - Constraint
      - Reason
-   * - into a synchronizer first stage from the other clock
+   * - into the D pin of a synchronizer first stage from the other clock
      - ``set_max_delay 1000 -ignore_clock_latency``, ``set_false_path -hold``
      - A Gray pointer must settle within one core period, so that the second stage never sees more
        than one bit in change.
    * - from a FIFO word (``memory``) to the reading clock
      - ``set_max_delay 1000 -ignore_clock_latency``, ``set_false_path -hold``
-     - The word is written before the pointer that announces it and is read only after that pointer
-       has passed the synchronizer, so it is stable when read.
-   * - from the reset pins to the synchronizer first stages
+     - The word and the Gray pointer that announces it are written at the same write clock edge. The
+       reader samples the word at least two of its own cycles after its first synchronizer stage has
+       seen that pointer, and the bound of one core period keeps the word's path well inside them.
+   * - from the reset pins to the D pins of the synchronizer first stages
      - ``set_max_delay 1000 -ignore_clock_latency``, ``set_false_path -hold``
      - The pins are asynchronous. Each reaches the first stage of every domain within one core
        period, so all domains see the edge within a cycle of each other.
@@ -197,8 +200,11 @@ Scan and test
 
 The functional mode holds ``test_mode`` at 0 and ``scan_en`` at 0 by case analysis. The shift mode runs
 every clock at 10 ns and holds both at 1, so every flop shifts and every reset synchronizer passes its
-pin through. In shift mode the reset pins are therefore ordinary inputs of their clocks. Every port has
-a budget of 4000 ps in shift mode, which leaves the tester 4 ns on each side. The chains
+pin through. It also holds the reset pins (``core_rst_n`` and ``pcs_rst_n``, at the top ``pcs_rst_n0``
+to ``pcs_rst_n3``) at 1 by case analysis, as the tester keeps them deasserted through every shift. In
+test mode the pins reach the flops' synchronous resets directly, and only a capture cycle uses them, so
+no path from a reset pin is timed in shift mode. Every port has a budget of 4000 ps in shift mode,
+which leaves the tester 4 ns on each side. The chains
 (``scan_in[7:0]`` and ``scan_out[7:0]`` in ``core_clk``, bit 8 in ``pcs_clk`` at the partition, and at the
 top bits 9n to 9n+7 and 36 to 39 in ``core_clk``, 9n+8 and 40+n in ``pcs_clk{n}``) also carry a budget in
 the functional mode, because the scan input of a stitched flop is timed in both modes.
@@ -229,3 +235,8 @@ What was checked
 exceptions and sdc pass, and on the synthesized top, where constrained and exceptions pass. The early run
 reads the SDC with ideal clocks and no parasitics. Slack after the clock tree, the mean-arrival reference
 pins, clock latencies and the electrical checks need the routed layout, and were not run.
+
+``make sync-scan`` reads the partition's SDC of each mode on a netlist of six scan flops. The scan
+input of a first stage keeps its hold check at the fast corner and its setup check against the period
+at the slow corner, while the crossing into its D pin keeps its maximum delay and has no hold check.
+``make sync-scan-bad`` shows that the check fails when the exceptions end at the whole first stage.
