@@ -217,17 +217,20 @@ next beat as the first beat of a frame, so the switch must start a new frame aft
 
 - At the first beat of a data frame in the UP state, while the ring has less than 290 free beats (a
   288-beat frame and the two beats that the skid buffer can still hold) or 512 frames are
-  outstanding or in progress.
+  outstanding or in progress. The space that an ACK word frees counts as free no later than 7 core
+  cycles after the word leaves the PCS crossing, and ``sw_tx_tready`` rises in the cycle after that.
 - At the first beat of a configuration frame, while a command is outstanding, that is from the
   first beat of the previous configuration frame until its response has been sent on ``sw_rx``.
 - At the first beat of any frame, in the first cycle in which it is offered, while either of the
   two rules above holds. ``sw_tx_tready`` is registered, so it is raised a cycle after the offered
   beat has shown its ``tuser[0]``. The switch must hold the beat as AXI4-Stream requires.
-- Inside a frame or at its first beat, while ``mac_tx`` is held by the MAC or busy with a replay
-  frame, once the two entries of the skid buffer are full.
+- Inside a data frame or at the first beat of any frame, while ``mac_tx`` is held by the MAC or
+  busy with a replay frame, once the two entries of the skid buffer are full. A configuration
+  frame waits in this case only in the first cycle in which its first beat is offered.
 
-Once a first beat has been taken, the frame's later beats wait only in the last case, so inside a
-frame ``sw_tx_tready`` follows ``mac_tx_tready``.
+Once a first beat has been taken, the later beats of a data frame wait only in the last case, so
+inside a data frame ``sw_tx_tready`` follows ``mac_tx_tready``. The later beats of a configuration
+frame never wait.
 
 In every link state but UP, data frames are accepted at one beat a cycle and dropped, and each is
 counted in ``TX_DROPPED`` at its last beat. Configuration frames pass in every link state.

@@ -97,11 +97,13 @@ Partition units
 Transmit sequencer
 ~~~~~~~~~~~~~~~~~~
 
-The sequencer takes frames from ``sw_tx``. It passes configuration frames to the configuration
-decoder in every link state. In the UP state it gives every data frame the next sequence number,
-sends it to ``mac_tx`` and has its beats written to the port's ring of 1,024 beats in the replay
-store. It takes a frame's first beat only when the ring has room for a 288-beat frame and an index
-entry is free, and it reserves both at that beat. Inside a frame ``sw_tx_tready`` follows the MAC's
+The sequencer takes data frames from ``sw_tx``. A configuration frame does not enter the skid
+buffer. In every link state its first beat goes from the switch pins straight to the configuration
+decoder port and its other beats are dropped, so a command never waits behind data beats that the
+MAC holds. In the UP state the sequencer gives every data frame the next sequence number, sends it
+to ``mac_tx`` and has its beats written to the port's ring of 1,024 beats in the replay store. It
+takes a frame's first beat only when the ring has room for a 288-beat frame and an index entry is
+free, and it reserves both at that beat. Inside a data frame ``sw_tx_tready`` follows the MAC's
 backpressure through a two-entry skid buffer, because a 200G MAC must be able to stall a 256 Gb/s
 stream inside a long frame. The admission is therefore decided at the switch pins: once the skid
 buffer has taken a first beat, every later beat of the frame must pass behind it with no wait but
@@ -113,13 +115,17 @@ beat's kind may start. At the last beat the sequencer writes the index entry {ri
 length in bytes [13:0]} at the sequence number's low nine bits. Only from then on is the frame
 outstanding, which means that a NACK or the replay timer can name it.
 
-Ring space and index entries are freed when an ACK word advances the cumulative ACK. The ring space
-of a frame whose replay reads are still being issued is kept until they are issued, so a new frame
-never overwrites beats that a replay still has to read. A replay timer runs while frames are
-outstanding in UP and restarts whenever the cumulative ACK advances. When it expires, the oldest
-outstanding frame is queued for replay as if it had been NACKed, so a lost tail frame is recovered.
-After ``DOWN_LIMIT`` expiries in a row without progress the port goes DOWN. In every state but UP,
-data frames are accepted and dropped with a count, so a configuration frame never waits behind one.
+Ring space and index entries are freed when an ACK word advances the cumulative ACK. The ring tail
+is the start of the oldest outstanding frame, which the sequencer reads from the index after every
+ACK that it applies. A read that returns in the cycle of a later ACK gives a start that is older
+than the new oldest frame, so it is still taken as the tail and the index is read again. The tail
+then keeps moving when ACKs advance the cumulative ACK every second cycle. The ring space of a frame
+whose replay reads are still being issued is kept until they are issued, so a new frame never
+overwrites beats that a replay still has to read. A replay timer runs while frames are outstanding
+in UP and restarts whenever the cumulative ACK advances. When it expires, the oldest outstanding
+frame is queued for replay as if it had been NACKed, so a lost tail frame is recovered. After
+``DOWN_LIMIT`` expiries in a row without progress the port goes DOWN. In every state but UP, data
+frames are accepted and dropped with a count, so a configuration frame never waits behind one.
 
 Retransmit scheduler
 ~~~~~~~~~~~~~~~~~~~~

@@ -72,16 +72,12 @@ module llr_port #(
   logic [255:0] head_data;
   logic [31:0]  head_keep;
   logic         head_last;
-  logic         head_cfg;
   logic         head_pop;
   logic         data_ok;
-  logic         cfg_ok;
-  logic         pin_first;
-  logic         pin_cfg_first;
-
-  // sequencer and mux
   logic         cfg_free;
   logic         cfg_take;
+
+  // sequencer and mux
   logic         new_valid;
   logic [255:0] new_data;
   logic [31:0]  new_keep;
@@ -208,24 +204,22 @@ module llr_port #(
   );
 
   // transmit path
-  assign pin_cfg_first = sw_tx_tvalid && sw_tx_tready && pin_first && sw_tx_tuser[0];
-
   llr_tx_skid #(
-    .WIDTH (290)
+    .WIDTH (289)
   ) u_tx_skid (
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (sw_tx_tvalid),
     .in_ready  (sw_tx_tready),
-    .in_data   ({sw_tx_tdata, sw_tx_tkeep, sw_tx_tlast, sw_tx_tuser}),
+    .in_data   ({sw_tx_tdata, sw_tx_tkeep, sw_tx_tlast}),
     .in_last   (sw_tx_tlast),
     .in_cfg    (sw_tx_tuser[0]),
     .data_ok   (data_ok),
-    .cfg_ok    (cfg_ok),
-    .in_first  (pin_first),
+    .cfg_free  (cfg_free),
+    .cfg_take  (cfg_take),
     .out_valid (head_valid),
-    .out_data  ({head_data, head_keep, head_last, head_cfg}),
+    .out_data  ({head_data, head_keep, head_last}),
     .out_pop   (head_pop)
   );
 
@@ -239,13 +233,8 @@ module llr_port #(
     .in_data           (head_data),
     .in_keep           (head_keep),
     .in_last           (head_last),
-    .in_cfg            (head_cfg),
     .in_pop            (head_pop),
-    .pin_cfg_first     (pin_cfg_first),
     .data_ok           (data_ok),
-    .cfg_ok            (cfg_ok),
-    .cfg_free          (cfg_free),
-    .cfg_take          (cfg_take),
     .new_valid         (new_valid),
     .new_data          (new_data),
     .new_keep          (new_keep),
@@ -278,7 +267,7 @@ module llr_port #(
     .clk           (core_clk),
     .rst_n         (rst_n),
     .take          (cfg_take),
-    .command       (head_data[63:0]),
+    .command       (sw_tx_tdata[63:0]),
     .free          (cfg_free),
     .cfg_req_valid (cfg_req_valid),
     .cfg_req_data  (cfg_req_data),

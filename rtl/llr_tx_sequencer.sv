@@ -13,14 +13,8 @@ module llr_tx_sequencer
   input  logic [255:0] in_data,
   input  logic [31:0]  in_keep,
   input  logic         in_last,
-  input  logic         in_cfg,
   output logic         in_pop,
-  input  logic         pin_cfg_first,
   output logic         data_ok,
-  output logic         cfg_ok,
-
-  input  logic         cfg_free,
-  output logic         cfg_take,
 
   output logic         new_valid,
   output logic [255:0] new_data,
@@ -101,8 +95,6 @@ module llr_tx_sequencer
   logic        tail_wait_q;
   logic        ring_room;
   logic        index_room;
-  logic        cfg_wait_q;
-  logic        cfg_wait_next;
   logic        flush_now;
   logic        flush_pend_q;
 
@@ -118,18 +110,10 @@ module llr_tx_sequencer
 
   // classify the beat at the head
   assign first = !in_frame_q;
-  assign send_beat = first ? (!in_cfg && link_up) : sending_q;
+  assign send_beat = first ? link_up : sending_q;
   assign new_valid = in_valid && send_beat;
-  assign drop_first = first && !in_cfg && !link_up;
-  assign cfg_take = in_valid && first && in_cfg && cfg_free;
-
-  always_comb begin
-    if (first) begin
-      take = in_cfg ? cfg_free : (link_up ? new_take : 1'b1);
-    end else begin
-      take = sending_q ? new_take : 1'b1;
-    end
-  end
+  assign drop_first = first && !link_up;
+  assign take = send_beat ? new_take : 1'b1;
 
   assign in_pop = in_valid && take;
 
@@ -299,17 +283,18 @@ module llr_tx_sequencer
       tail_q <= frame_start_q;
       tail_stale_q <= 1'b0;
       tail_wait_q <= 1'b0;
+    end else if (tail_wait_q) begin
+      // An ACK in the cycle of the return only makes the start older than the new oldest
+      // frame, so keep it and look up again. Dropping it starves the tail at one ACK every
+      // second cycle.
+      tail_q <= tail_entry[23:14];
+      tail_stale_q <= ack_apply;
+      tail_wait_q <= 1'b0;
     end else if (ack_apply) begin
       tail_stale_q <= 1'b1;
-      tail_wait_q <= 1'b0;
     end else if (none_indexed) begin
       tail_q <= iw_valid_q ? iw_start_q : frame_start_q;
       tail_stale_q <= 1'b0;
-      tail_wait_q <= 1'b0;
-    end else if (tail_wait_q) begin
-      tail_q <= tail_entry[23:14];
-      tail_stale_q <= 1'b0;
-      tail_wait_q <= 1'b0;
     end else if (tail_valid && tail_grant) begin
       tail_wait_q <= 1'b1;
     end
@@ -327,21 +312,9 @@ module llr_tx_sequencer
                      && (!hold_valid || (hold_used <= RING_ROOM_LIMIT));
   assign index_room = ((next_seq_next - oldest_q) <= INDEX_ROOM_LIMIT);
 
-  // track a command taken at the pins until the decoder port takes it
-  assign cfg_wait_next = (cfg_wait_q && !cfg_take) || pin_cfg_first;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_wait_q <= 1'b0;
-    end else begin
-      cfg_wait_q <= cfg_wait_next;
-    end
-  end
-
-  // Admit first beats at the switch pins for the next cycle. A link that comes up finds
-  // the ring and the index empty.
+  // Admit data first beats at the switch pins for the next cycle. A link that comes up
+  // finds the ring and the index empty.
   assign data_ok = !link_up || (ring_room && index_room);
-  assign cfg_ok = cfg_free && !cfg_take && !cfg_wait_next;
 
   assign oldest = oldest_q;
   assign sent_next = sent_next_now;

@@ -1,7 +1,7 @@
 // Switch transmit input buffer
 
 module llr_tx_skid #(
-  parameter int WIDTH = 290
+  parameter int WIDTH = 289
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +13,8 @@ module llr_tx_skid #(
   input  logic             in_last,
   input  logic             in_cfg,
   input  logic             data_ok,
-  input  logic             cfg_ok,
-  output logic             in_first,
+  input  logic             cfg_free,
+  output logic             cfg_take,
 
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
@@ -24,6 +24,12 @@ module llr_tx_skid #(
   logic             ready_q;
   logic             in_frame_q;
   logic             in_frame_next;
+  logic             cfg_frame_q;
+  logic             cfg_frame_next;
+  logic             accept;
+  logic             cfg_beat;
+  logic             cfg_ok;
+  logic             data_room;
   logic             start_next;
   logic [1:0]       count_q;
   logic             write_ptr_q;
@@ -35,9 +41,14 @@ module llr_tx_skid #(
 
   // Hold tready low in reset and raise it one cycle after, while the gate on rst_n
   // drops it in the first cycle of a reset.
-  assign in_first = !in_frame_q;
   assign in_ready = ready_q & rst_n;
-  assign push = in_valid & in_ready;
+  assign accept = in_valid & in_ready;
+
+  // Hand a command to the decoder port straight from the pins and drop the rest of its
+  // frame, so that it never waits behind data beats that the MAC holds.
+  assign cfg_beat = in_frame_q ? cfg_frame_q : in_cfg;
+  assign cfg_take = accept && !in_frame_q && in_cfg;
+  assign push = accept && !cfg_beat;
 
   always_comb begin
     count_next = count_q;
@@ -51,9 +62,12 @@ module llr_tx_skid #(
   // A first beat is taken only when its frame can then pass with no wait but the MAC's.
   // While one kind of frame would have to wait, tready stays low until the offered first
   // beat shows its kind, which the switch holds stable until it is taken.
-  assign in_frame_next = push ? !in_last : in_frame_q;
-  assign start_next = (data_ok && cfg_ok)
-                      || (in_valid && !in_ready && !in_frame_q && (in_cfg ? cfg_ok : data_ok));
+  assign in_frame_next = accept ? !in_last : in_frame_q;
+  assign cfg_frame_next = in_frame_q ? cfg_frame_q : (accept && in_cfg);
+  assign cfg_ok = cfg_free && !cfg_take;
+  assign data_room = (count_next != 2'd2);
+  assign start_next = (data_ok && data_room && cfg_ok)
+                      || (in_valid && !in_ready && !in_frame_q && (in_cfg ? cfg_ok : (data_ok && data_room)));
 
   // pointers and registered ready
   always_ff @(posedge clk) begin
@@ -61,12 +75,14 @@ module llr_tx_skid #(
       count_q <= 2'd0;
       ready_q <= 1'b0;
       in_frame_q <= 1'b0;
+      cfg_frame_q <= 1'b0;
       write_ptr_q <= 1'b0;
       read_ptr_q <= 1'b0;
     end else begin
       count_q <= count_next;
-      ready_q <= (count_next != 2'd2) && (in_frame_next || start_next);
+      ready_q <= in_frame_next ? (cfg_frame_next || data_room) : start_next;
       in_frame_q <= in_frame_next;
+      cfg_frame_q <= cfg_frame_next;
       if (push) begin
         write_ptr_q <= ~write_ptr_q;
       end
