@@ -398,19 +398,26 @@ Receiving control words
        number, every frame up to *a* is freed, and the replay timer and the count of timeouts in a row
        restart when *a* moves. Otherwise, and in other states, the word is ignored.
    * - NACK (ref, ranges)
-     - In UP: each number in the ranges that is outstanding is queued for replay, unless it is
-       already queued, its replay window is open (below) or the queue (8 numbers) is full, in which
-       case it is dropped without a count. Each number that is not outstanding is counted in
-       ``NACK_STALE`` and dropped. Ignored in other states. A NACK never frees a frame.
+     - In UP: each number in the ranges that is not outstanding when the word is decoded is counted
+       in ``NACK_STALE`` and dropped. The outstanding numbers go to the replay queue one a cycle, in
+       the order of the word, and each is queued unless it is already queued, its replay window is
+       open (below), its frame has been freed meanwhile or the queue (8 numbers) is full, in which
+       case it is dropped without a count. The numbers of two NACK words can wait for the queue: a
+       NACK word that comes while two earlier words still have numbers waiting has its outstanding
+       numbers dropped without a count, as if the queue were full. Ignored in other states. A NACK
+       never frees a frame.
 
 A frame is outstanding from the cycle after its last beat is taken on ``mac_tx`` until an ACK frees
 it.
+
+The port takes a control word every core cycle, whatever its type and ranges, so every word offered
+on ``pcs_ctl_rx`` is checked and acted on, and none is lost in the PCS crossing.
 
 The replay window of a frame opens in the cycle in which the first store read of its replay is on
 ``st_rd_valid`` and lasts 2 × ``ACK_INTERVAL`` + 64 cycles, taken from the port's own
 ``ACK_INTERVAL`` register (0 acts as 1). It is there for the partner's repeat NACK word, which follows
 the first word by at most 2 × ``ACK_INTERVAL`` cycles when both ends use the same setting. The 64
-cycles cover the repeat's wait in both PCS crossings and behind other words in the decoder. The port
+cycles cover the repeat's wait in both PCS crossings and in the decoder's hand-over. The port
 keeps the windows of its last eight replays, so when more than eight replays start within one
 window, the oldest window closes early and a repeat can replay that frame again. A replay queued by
 the replay timer is not held back by a window.
@@ -644,7 +651,8 @@ Port registers
      - Replay timer expiries
 
 Counters are 32 bits wide and saturate at all ones. A write to a counter clears it, whatever the
-data, and an event in the same cycle as the write is not counted. A write to ``STATUS`` is ignored.
+data, and an event in the same cycle as the write is not counted. The stale numbers of one NACK word
+count in ``NACK_STALE`` together, in one cycle. A write to ``STATUS`` is ignored.
 A timer or interval setting of 0 acts as 1. Bits outside a register's fields read as 0. A changed
 timer setting applies from the next start of the timer. Every other address, and an address that is
 not a multiple of 4, gives status 3.
@@ -763,7 +771,8 @@ Where requests meet
      - In that priority, one word a cycle.
    * - Replay queue
      - NACK numbers and replay timer expiry
-     - A number already queued is not queued again. A full queue drops the number.
+     - A number already queued is not queued again. A full queue drops the number. The numbers of a
+       NACK word that finds two earlier words' numbers waiting are dropped.
    * - Configuration decoder
      - Commands from two or more ports
      - Round robin, one command at a time. Responses of different ports are independent, and their

@@ -124,14 +124,28 @@ data frames are accepted and dropped with a count, so a configuration frame neve
 Retransmit scheduler
 ~~~~~~~~~~~~~~~~~~~~
 
-The scheduler decodes each NACK range into sequence numbers and keeps a queue of eight numbers. A
-number that is already queued is not queued again, and a number that is not outstanding is counted
-as stale and dropped. A number that finds the queue full is dropped without a count, and the far end
-NACKs it again when its gap timer expires. For the number at the head of the queue the scheduler reads
-the index entry, then issues one store read a cycle, each only against a reserved slot of the 16-beat
-replay FIFO. The output mux starts a replay frame at the next frame boundary once two of its beats, or
-the whole frame, are in the FIFO. A replay has priority over a new frame at a boundary. Replayed frames
-carry the retransmitted flag and are not written to the store again.
+The control word decoder takes a word every core cycle, because the PCS cannot be held off and a word
+can come every 1.28 core cycles while a NACK word names up to 16 numbers. In the cycle after it takes a
+NACK word it judges every named number against the outstanding window and counts the stale ones in
+``NACK_STALE`` at once, up to 16, which the counter adds in one step. The first number of each range is
+compared with both ends of the window, and the next three by equality with the ends less one to three,
+as a range of four can pass an end of the window of at most 512 numbers only once. This is the only
+place that counts stale numbers. The outstanding numbers go to the scheduler one a cycle, in the order
+of the word, from a 16-bit mask and the four range starts. When nothing waits, the word's first number
+goes in the cycle after the word is taken, unjudged, so the NACK to MAC latency is kept, and the
+scheduler's own window check drops it if it is stale. One more word can wait whole, with its mask and
+starts, behind the word being handed. A NACK word that finds that slot taken has its numbers dropped as
+if the queue were full, so the decoder never holds a word back. A replay timeout goes ahead of waiting
+numbers.
+
+The scheduler keeps a queue of eight numbers. A number that is already queued is not queued again, and
+a number that is no longer outstanding is dropped without a count. A number that finds the queue full
+is dropped without a count, and the far end NACKs it again in its repeat word or when its gap timer
+expires. For the number at the head of the queue the scheduler reads the index entry, then issues one
+store read a cycle, each only against a reserved slot of the 16-beat replay FIFO. The output mux starts
+a replay frame at the next frame boundary once two of its beats, or the whole frame, are in the FIFO. A
+replay has priority over a new frame at a boundary. Replayed frames carry the retransmitted flag and
+are not written to the store again.
 
 The far end sends every NACK range twice, and the repeat usually arrives after the first replay has
 started, when the number is no longer queued. The scheduler therefore keeps the numbers of its last

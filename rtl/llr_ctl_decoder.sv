@@ -5,6 +5,7 @@ module llr_ctl_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_up,
 
   input  logic        word_valid,
   input  logic [63:0] word,
@@ -20,20 +21,21 @@ module llr_ctl_decoder
   output logic [11:0] init_ack_echo,
   output logic [11:0] init_ack_oldest,
 
+  input  logic [11:0] oldest,
+  input  logic [11:0] sent_next,
   input  logic        replay_request,
-  input  logic [11:0] replay_seq,
 
   output logic        candidate_valid,
   output logic [11:0] candidate_seq,
   output logic        candidate_timer,
 
-  output logic        cnt_ctl_crc_error
+  output logic        cnt_ctl_crc_error,
+  output logic [4:0]  cnt_nack_stale
 );
 
   logic [2:0]  word_type;
   logic        word_nack;
   logic        word_good;
-  logic        load;
 
   // registered word
   logic        held_q;
@@ -46,14 +48,34 @@ module llr_ctl_decoder
   logic [3:0][11:0] start_q;
   logic [1:0]  last_range_q;
 
-  // expansion of NACK ranges
+  // numbers of the held NACK word against the outstanding window
+  logic        nack_held;
+  logic        window_wraps;
+  logic [3:1][11:0] oldest_less;
+  logic [3:1][11:0] next_less;
+  logic [3:0][3:0]  named;
+  logic [3:0][3:0]  in_window;
+  logic [3:0][2:0]  range_stale;
+
+  // hand-over of the outstanding numbers, one a cycle, from the word being handed and one waiting word
+  logic [3:0][11:0] exp_start_q;
+  logic [15:0] exp_mask_q;
+  logic        exp_valid_q;
   logic [11:0] candidate_q;
-  logic [1:0]  range_q;
-  logic [1:0]  step_q;
-  logic        nack_active;
-  logic        range_end;
-  logic        word_end;
+  logic [3:0][11:0] wait_start_q;
+  logic [15:0] wait_mask_q;
+  logic        exp_busy;
+  logic        wait_busy;
+  logic        wait_move;
+  logic        wait_load;
+  logic        exp_take;
+  logic        exp_advance;
+  logic        exp_go;
+  logic [15:0] exp_lowest;
+  logic [1:0]  exp_range;
+  logic [1:0]  exp_step;
   logic        timer_pend_q;
+  logic        timer_go;
 
   // judge the word from the CRC results in bits 1:0
   // The port checks both CRCs before the crossing and replaces the CRC-5 field with the two results.
@@ -61,12 +83,9 @@ module llr_ctl_decoder
   assign word_nack = (word_type != CTL_NONE) && (word_type != CTL_ACK) && (word_type < CTL_INIT);
   assign word_good = (word_type != CTL_NONE) && word[0] && (word_nack || word[1]);
 
-  // release the word after its last range
-  assign nack_active = held_q && nack_q;
-  assign range_end = (step_q == length_q[range_q]);
-  assign word_end = range_end && (range_q == last_range_q);
-  assign word_ready = !held_q || !nack_q || word_end;
-  assign load = word_valid && word_ready;
+  // take every word in the cycle in which the crossing offers it
+  // Words come at most one a pcs_clk cycle, and the PCS cannot be held off.
+  assign word_ready = 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,32 +93,19 @@ module llr_ctl_decoder
       type_q <= CTL_NONE;
       good_q <= 1'b0;
       nack_q <= 1'b0;
-      range_q <= 2'd0;
-      step_q <= 2'd0;
     end else begin
-      if (load) begin
-        held_q <= 1'b1;
+      held_q <= word_valid;
+      if (word_valid) begin
         type_q <= word_type;
         good_q <= word_good;
         nack_q <= word_nack && word_good;
-        range_q <= 2'd0;
-        step_q <= 2'd0;
-      end else if (word_ready) begin
-        held_q <= 1'b0;
-      end else begin
-        if (range_end) begin
-          range_q <= range_q + 2'd1;
-          step_q <= 2'd0;
-        end else begin
-          step_q <= step_q + 2'd1;
-        end
       end
     end
   end
 
   // precompute the first number of every range
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (word_valid) begin
       number_q <= word[60:49];
       field_q <= word[48:37];
       last_range_q <= word_type[1:0] - 2'd2;
@@ -110,12 +116,109 @@ module llr_ctl_decoder
     end
   end
 
-  // step through the numbers of the held NACK
+  // judge every named number against the outstanding window [oldest, sent_next)
+  // Number start + k of a range is outstanding when start is, toggled where start + j meets either end of
+  // the window for j from 1 to k. The window holds at most 512 numbers, so the ends are passed at most
+  // once in a range of four, and an empty window toggles twice. Only equality compares follow the
+  // registered starts, beside one plain window compare of each start.
+  assign nack_held = held_q && nack_q && link_up;
+  assign window_wraps = (sent_next < oldest);
+
+  for (genvar j = 1; j < 4; j++) begin : g_ends
+    assign oldest_less[j] = oldest - 12'(j);
+    assign next_less[j] = sent_next - 12'(j);
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      in_window[r][0] = window_wraps ? ((start_q[r] >= oldest) || (start_q[r] < sent_next))
+                                  : ((start_q[r] >= oldest) && (start_q[r] < sent_next));
+      for (int k = 1; k < 4; k++) begin
+        in_window[r][k] = in_window[r][k - 1] ^ (start_q[r] == oldest_less[k]) ^ (start_q[r] == next_less[k]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        named[r][k] = nack_held && (2'(r) <= last_range_q) && (2'(k) <= length_q[r]);
+      end
+    end
+  end
+
+  // count every named number that is not outstanding, up to 16 in the cycle
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      range_stale[r] = 3'd0;
+      for (int k = 0; k < 4; k++) begin
+        range_stale[r] = range_stale[r] + 3'(named[r][k] && !in_window[r][k]);
+      end
+    end
+  end
+
+  assign cnt_nack_stale = (5'(range_stale[0]) + 5'(range_stale[1])) + (5'(range_stale[2]) + 5'(range_stale[3]));
+
+  // Hand the outstanding numbers to the scheduler one a cycle, in the order of the word. When nothing
+  // waits, the first named number goes in the cycle in which the word is decoded, unjudged, as the
+  // scheduler checks it against the window itself, and the other outstanding numbers follow from the
+  // mask. A word that comes while numbers wait is kept whole in the waiting slot, and moves on once the
+  // mask of the word being handed is empty. A word that finds the waiting slot taken has its numbers
+  // dropped, as if the replay queue were full. A word without outstanding numbers takes no slot. A
+  // replay timeout goes ahead of waiting numbers and behind a new word's first.
+  assign exp_busy = exp_valid_q || (exp_mask_q != 16'd0);
+  assign wait_busy = (wait_mask_q != 16'd0);
+  assign wait_move = wait_busy && (exp_mask_q == 16'd0);
+  assign exp_take = nack_held && !exp_busy && !wait_busy;
+  assign wait_load = nack_held && !exp_take && (!wait_busy || wait_move);
+  assign timer_go = timer_pend_q && !exp_take;
+  assign exp_go = exp_valid_q && !timer_pend_q;
+  assign exp_advance = !exp_valid_q || exp_go;
+
+  // next waiting number: the lowest mask bit, range in bits 3:2 and step in bits 1:0
+  always_comb begin
+    exp_range = 2'd0;
+    exp_step = 2'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (exp_mask_q[i]) begin
+        exp_range = 2'(i / 4);
+        exp_step = 2'(i % 4);
+      end
+    end
+  end
+
+  assign exp_lowest = 16'd1 << {exp_range, exp_step};
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      candidate_q <= word[60:49] + 12'(word[48:40]) + 12'd1;
-    end else if (nack_active) begin
-      candidate_q <= range_end ? start_q[range_q + 2'd1] : candidate_q + 12'd1;
+    if (!rst_n || !link_up) begin
+      exp_valid_q <= 1'b0;
+      exp_mask_q <= 16'd0;
+      wait_mask_q <= 16'd0;
+    end else begin
+      if (exp_take) begin
+        exp_mask_q <= (named & in_window) & 16'hFFFE;
+      end else if (wait_move) begin
+        exp_mask_q <= wait_mask_q;
+      end else if (exp_advance) begin
+        exp_mask_q <= exp_mask_q & ~exp_lowest;
+      end
+      if (exp_advance) begin
+        exp_valid_q <= (exp_mask_q != 16'd0);
+      end
+      if (wait_load) begin
+        wait_mask_q <= named & in_window;
+      end else if (wait_move) begin
+        wait_mask_q <= 16'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exp_take) begin
+      exp_start_q <= start_q;
+    end else if (wait_move) begin
+      exp_start_q <= wait_start_q;
+    end
+    if (wait_load) begin
+      wait_start_q <= start_q;
+    end
+    if (exp_advance && (exp_mask_q != 16'd0)) begin
+      candidate_q <= exp_start_q[exp_range] + 12'(exp_step);
     end
   end
 
@@ -125,14 +228,14 @@ module llr_ctl_decoder
       timer_pend_q <= 1'b0;
     end else if (replay_request) begin
       timer_pend_q <= 1'b1;
-    end else if (!nack_active) begin
+    end else if (timer_go) begin
       timer_pend_q <= 1'b0;
     end
   end
 
-  assign candidate_valid = nack_active || timer_pend_q;
-  assign candidate_seq = nack_active ? candidate_q : replay_seq;
-  assign candidate_timer = !nack_active;
+  assign candidate_valid = exp_take || timer_go || exp_go;
+  assign candidate_seq = exp_take ? start_q[0] : (timer_go ? oldest : candidate_q);
+  assign candidate_timer = timer_go;
 
   // dispatch the other word types
   assign ack_valid = held_q && good_q && (type_q == CTL_ACK);

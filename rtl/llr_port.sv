@@ -184,7 +184,7 @@ module llr_port #(
   logic         cnt_rx_duplicate;
   logic         cnt_rx_error;
   logic         cnt_ctl_crc_error;
-  logic         cnt_nack_stale;
+  logic [4:0]   cnt_nack_stale;
   logic         cnt_nack_range;
   logic         cnt_replay_timeout;
   logic         cfg_rsp_sent;
@@ -325,8 +325,7 @@ module llr_port #(
     .st_rd_valid     (st_rd_valid),
     .st_rd_addr      (st_rd_addr),
     .hold_valid      (hold_valid),
-    .hold_addr       (hold_addr),
-    .cnt_nack_stale  (cnt_nack_stale)
+    .hold_addr       (hold_addr)
   );
 
   llr_replay_fifo u_replay_fifo (
@@ -416,6 +415,7 @@ module llr_port #(
   llr_ctl_decoder u_ctl_decoder (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .link_up            (link_up),
     .word_valid         (ctl_in_valid),
     .word               (ctl_in_data),
     .word_ready         (ctl_in_ready),
@@ -426,12 +426,14 @@ module llr_port #(
     .init_ack_valid     (init_ack_valid),
     .init_ack_echo      (init_ack_echo),
     .init_ack_oldest    (init_ack_oldest),
+    .oldest             (oldest),
+    .sent_next          (sent_next),
     .replay_request     (replay_request),
-    .replay_seq         (oldest),
     .candidate_valid    (candidate_valid),
     .candidate_seq      (candidate_seq),
     .candidate_timer    (candidate_timer),
-    .cnt_ctl_crc_error  (cnt_ctl_crc_error)
+    .cnt_ctl_crc_error  (cnt_ctl_crc_error),
+    .cnt_nack_stale     (cnt_nack_stale)
   );
 
   // receive path
@@ -504,7 +506,8 @@ module llr_port #(
   assign pcs_rx_checked = {pcs_rx_data_q[63:5], 3'd0, pcs_rx_crc32 == pcs_rx_data_q[36:5],
                            pcs_rx_crc5 == pcs_rx_data_q[4:0]};
 
-  // drop words that find the crossing full, because the PCS cannot be held off
+  // The PCS cannot be held off, so a word that found the crossing full would be dropped. The decoder
+  // takes a word every core cycle, faster than they can come, so the crossing never fills.
   llr_pcs_crossing u_ctl_in_crossing (
     .wr_clk       (pcs_clk),
     .wr_rst_n_pin (pcs_rst_n),

@@ -26,12 +26,13 @@ module llr_port_regs
   input  logic        cnt_rx_duplicate,
   input  logic        cnt_rx_error,
   input  logic        cnt_ctl_crc_error,
-  input  logic        cnt_nack_stale,
+  input  logic [4:0]  cnt_nack_stale,
   input  logic        cnt_nack_range,
   input  logic        cnt_replay_timeout
 );
 
   localparam int COUNTERS = 10;
+  localparam int STALE_COUNTER = 7;
 
   localparam logic [7:0] COUNTER_ADDR [COUNTERS] = '{
     REG_TX_FRAMES, REG_TX_DROPPED, REG_TX_REPLAYED, REG_RX_FRAMES, REG_RX_DUPLICATES,
@@ -45,6 +46,7 @@ module llr_port_regs
   logic                write_strobe;
   logic [COUNTERS-1:0] events;
   logic [COUNTERS-1:0] events_q;
+  logic [4:0]          stale_amount_q;
   logic [31:0]         counters [COUNTERS];
   logic [31:0]         read_word;
   logic [11:0]         status_cum_ack;
@@ -91,41 +93,74 @@ module llr_port_regs
   // register the count events
   // An event is counted one cycle late, which lines it up with the registered access: an event in the
   // cycle of a write at the pins is dropped, and a read at the pins returns the count before it.
-  assign events = {cnt_replay_timeout, cnt_nack_range, cnt_nack_stale, cnt_ctl_crc_error, cnt_rx_error,
-                   cnt_rx_duplicate, cnt_rx_frame, cnt_tx_replayed, cnt_tx_dropped, cnt_tx_frame};
+  // NACK_STALE takes up to 16 numbers of one NACK word in a cycle.
+  assign events = {cnt_replay_timeout, cnt_nack_range, (cnt_nack_stale != 5'd0), cnt_ctl_crc_error,
+                   cnt_rx_error, cnt_rx_duplicate, cnt_rx_frame, cnt_tx_replayed, cnt_tx_dropped, cnt_tx_frame};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       events_q <= '0;
+      stale_amount_q <= 5'd0;
     end else begin
       events_q <= events;
+      stale_amount_q <= cnt_nack_stale;
     end
   end
 
   // count, saturate, clear on write
   // Each counter keeps flags for a low half of all ones and for all ones, taken from the next value,
-  // so the carry into the high half and the saturation test need no long chain.
+  // so the carry into the high half and the saturation test need no long chain. NACK_STALE adds up to
+  // 16: its high half is incremented beside the low half's add and chosen by that add's carry, and a
+  // carry out of an all-ones high half saturates it.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic clear;
-    logic low_full_q;
-    logic saturated_q;
     logic count;
 
     assign clear = write_strobe && (access_addr == COUNTER_ADDR[i]);
-    assign count = events_q[i] && !saturated_q;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
-        counters[i] <= 32'd0;
-        low_full_q <= 1'b0;
-        saturated_q <= 1'b0;
-      end else if (count) begin
-        counters[i][15:0] <= counters[i][15:0] + 16'd1;
-        if (low_full_q) begin
-          counters[i][31:16] <= counters[i][31:16] + 16'd1;
+    if (i == STALE_COUNTER) begin : g_amount
+      logic [16:0] low_sum;
+      logic [15:0] high_next;
+      logic        high_full;
+
+      assign count = events_q[i];
+      assign low_sum = {1'b0, counters[i][15:0]} + 17'(stale_amount_q);
+      assign high_next = counters[i][31:16] + 16'd1;
+      assign high_full = (counters[i][31:16] == 16'hFFFF);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+          counters[i] <= 32'd0;
+        end else if (count) begin
+          if (low_sum[16] && high_full) begin
+            counters[i] <= 32'hFFFF_FFFF;
+          end else begin
+            counters[i][15:0] <= low_sum[15:0];
+            if (low_sum[16]) begin
+              counters[i][31:16] <= high_next;
+            end
+          end
         end
-        low_full_q <= (counters[i][15:0] == 16'hFFFE);
-        saturated_q <= (counters[i][31:16] == 16'hFFFF) && (counters[i][15:0] == 16'hFFFE);
+      end
+    end else begin : g_one
+      logic low_full_q;
+      logic saturated_q;
+
+      assign count = events_q[i] && !saturated_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+          counters[i] <= 32'd0;
+          low_full_q <= 1'b0;
+          saturated_q <= 1'b0;
+        end else if (count) begin
+          counters[i][15:0] <= counters[i][15:0] + 16'd1;
+          if (low_full_q) begin
+            counters[i][31:16] <= counters[i][31:16] + 16'd1;
+          end
+          low_full_q <= (counters[i][15:0] == 16'hFFFE);
+          saturated_q <= (counters[i][31:16] == 16'hFFFF) && (counters[i][15:0] == 16'hFFFE);
+        end
       end
     end
   end

@@ -29,9 +29,7 @@ module llr_retransmit_scheduler (
   output logic [9:0]  st_rd_addr,
 
   output logic        hold_valid,
-  output logic [9:0]  hold_addr,
-
-  output logic        cnt_nack_stale
+  output logic [9:0]  hold_addr
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -148,9 +146,10 @@ module llr_retransmit_scheduler (
   end
 
   // drop a number that finds the queue full, as a lost NACK is repeated by the far end
+  // A number that is not outstanding is dropped without a count: the decoder counts stale numbers when
+  // it decodes the NACK word, and a number freed since then is not replayed.
   assign candidate_accept = candidate_valid && link_up && candidate_outstanding && !candidate_duplicate
                             && !(candidate_recent && !candidate_timer) && !queue_full;
-  assign cnt_nack_stale = candidate_valid && link_up && !candidate_outstanding && !candidate_timer;
 
   // read the index for the queue head, or at once for a new number
   assign lookup_allowed = link_up && !lookup_q && (!next_valid_q || start_ready);
