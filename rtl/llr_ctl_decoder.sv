@@ -58,22 +58,22 @@ module llr_ctl_decoder
   logic [3:0][2:0]  range_stale;
 
   // hand-over of the outstanding numbers, one a cycle, from the word being handed and one waiting word
-  logic [3:0][11:0] exp_start_q;
-  logic [15:0] exp_mask_q;
-  logic        exp_valid_q;
+  logic [3:0][11:0] hand_start_q;
+  logic [15:0] hand_mask_q;
+  logic        hand_valid_q;
   logic [11:0] candidate_q;
   logic [3:0][11:0] wait_start_q;
   logic [15:0] wait_mask_q;
-  logic        exp_busy;
+  logic        hand_busy;
   logic        wait_busy;
   logic        wait_move;
   logic        wait_load;
-  logic        exp_take;
-  logic        exp_advance;
-  logic        exp_go;
-  logic [15:0] exp_lowest;
-  logic [1:0]  exp_range;
-  logic [1:0]  exp_step;
+  logic        hand_take;
+  logic        hand_advance;
+  logic        hand_go;
+  logic [15:0] hand_lowest;
+  logic [1:0]  hand_range;
+  logic [1:0]  hand_step;
   logic        timer_pend_q;
   logic        timer_go;
 
@@ -161,44 +161,44 @@ module llr_ctl_decoder
   // mask of the word being handed is empty. A word that finds the waiting slot taken has its numbers
   // dropped, as if the replay queue were full. A word without outstanding numbers takes no slot. A
   // replay timeout goes ahead of waiting numbers and behind a new word's first.
-  assign exp_busy = exp_valid_q || (exp_mask_q != 16'd0);
+  assign hand_busy = hand_valid_q || (hand_mask_q != 16'd0);
   assign wait_busy = (wait_mask_q != 16'd0);
-  assign wait_move = wait_busy && (exp_mask_q == 16'd0);
-  assign exp_take = nack_held && !exp_busy && !wait_busy;
-  assign wait_load = nack_held && !exp_take && (!wait_busy || wait_move);
-  assign timer_go = timer_pend_q && !exp_take;
-  assign exp_go = exp_valid_q && !timer_pend_q;
-  assign exp_advance = !exp_valid_q || exp_go;
+  assign wait_move = wait_busy && (hand_mask_q == 16'd0);
+  assign hand_take = nack_held && !hand_busy && !wait_busy;
+  assign wait_load = nack_held && !hand_take && (!wait_busy || wait_move);
+  assign timer_go = timer_pend_q && !hand_take;
+  assign hand_go = hand_valid_q && !timer_pend_q;
+  assign hand_advance = !hand_valid_q || hand_go;
 
   // next waiting number: the lowest mask bit, range in bits 3:2 and step in bits 1:0
   always_comb begin
-    exp_range = 2'd0;
-    exp_step = 2'd0;
+    hand_range = 2'd0;
+    hand_step = 2'd0;
     for (int i = 15; i >= 0; i--) begin
-      if (exp_mask_q[i]) begin
-        exp_range = 2'(i / 4);
-        exp_step = 2'(i % 4);
+      if (hand_mask_q[i]) begin
+        hand_range = 2'(i / 4);
+        hand_step = 2'(i % 4);
       end
     end
   end
 
-  assign exp_lowest = 16'd1 << {exp_range, exp_step};
+  assign hand_lowest = 16'd1 << {hand_range, hand_step};
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      exp_valid_q <= 1'b0;
-      exp_mask_q <= 16'd0;
+      hand_valid_q <= 1'b0;
+      hand_mask_q <= 16'd0;
       wait_mask_q <= 16'd0;
     end else begin
-      if (exp_take) begin
-        exp_mask_q <= (named & in_window) & 16'hFFFE;
+      if (hand_take) begin
+        hand_mask_q <= (named & in_window) & 16'hFFFE;
       end else if (wait_move) begin
-        exp_mask_q <= wait_mask_q;
-      end else if (exp_advance) begin
-        exp_mask_q <= exp_mask_q & ~exp_lowest;
+        hand_mask_q <= wait_mask_q;
+      end else if (hand_advance) begin
+        hand_mask_q <= hand_mask_q & ~hand_lowest;
       end
-      if (exp_advance) begin
-        exp_valid_q <= (exp_mask_q != 16'd0);
+      if (hand_advance) begin
+        hand_valid_q <= (hand_mask_q != 16'd0);
       end
       if (wait_load) begin
         wait_mask_q <= named & in_window;
@@ -209,16 +209,16 @@ module llr_ctl_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (exp_take) begin
-      exp_start_q <= start_q;
+    if (hand_take) begin
+      hand_start_q <= start_q;
     end else if (wait_move) begin
-      exp_start_q <= wait_start_q;
+      hand_start_q <= wait_start_q;
     end
     if (wait_load) begin
       wait_start_q <= start_q;
     end
-    if (exp_advance && (exp_mask_q != 16'd0)) begin
-      candidate_q <= exp_start_q[exp_range] + 12'(exp_step);
+    if (hand_advance && (hand_mask_q != 16'd0)) begin
+      candidate_q <= hand_start_q[hand_range] + 12'(hand_step);
     end
   end
 
@@ -233,8 +233,8 @@ module llr_ctl_decoder
     end
   end
 
-  assign candidate_valid = exp_take || timer_go || exp_go;
-  assign candidate_seq = exp_take ? start_q[0] : (timer_go ? oldest : candidate_q);
+  assign candidate_valid = hand_take || timer_go || hand_go;
+  assign candidate_seq = hand_take ? start_q[0] : (timer_go ? oldest : candidate_q);
   assign candidate_timer = timer_go;
 
   // dispatch the other word types
