@@ -492,7 +492,8 @@ the frames, and of the control words, in each direction, and must not repeat the
 are:
 
 - A frame dropped by a state other than UP is never sent.
-- A frame outstanding or in progress at a core reset of its sender may be lost.
+- A frame outstanding or in progress at a core reset of its sender, or when the sender's ``enable``
+  is cleared, may be lost.
 - A frame that the partner delivered before its own core reset or before its ``enable`` was cleared,
   and that was not yet acknowledged, is delivered again once the link is back UP.
 
@@ -748,7 +749,7 @@ Where requests meet
      - Any read, any write
      - The read returns the written bits from the write (bypass). The macro's unknown bits are never
        used.
-   * - Bitmap during an INIT clear
+   * - Bitmap during the clear after an INIT or a matching INIT_ACK
      - Clear, receipts, scanner
      - The clear owns the write port for 64 cycles. Data frames are dropped and the scanner stops
        until it ends.
