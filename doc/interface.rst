@@ -240,7 +240,7 @@ A data frame accepted in UP goes to ``mac_tx`` unchanged, with its sequence numb
 sequence number as the original with ``tuser[12]`` at 1 on every beat, and is not stored again.
 ``mac_tx_tvalid`` stays 1 from the first to the last beat of every frame, so the MAC never sees a gap
 inside a frame. The MAC may hold ``mac_tx_tready`` at 0 at any beat. A new frame starts only at a
-frame boundary, and at a boundary a replay frame whose first two beats are buffered goes first. A
+frame boundary, and at a boundary a replay frame that is ready to start (see Replay) goes first. A
 frame counts in ``TX_FRAMES`` or ``TX_REPLAYED`` when its last beat is taken.
 
 Sequence numbers are 12 bits. The first data frame after a core reset, or after ``enable`` is set, is
@@ -465,8 +465,19 @@ Replay
 
 The replay timer runs in UP while frames are outstanding. When it reaches ``REPLAY_TIMEOUT`` it
 counts in ``REPLAY_TIMEOUTS``, queues the oldest outstanding frame for replay and starts again. A
-replay frame starts at a frame boundary on ``mac_tx`` once two of its beats are buffered. A queued
-number whose frame is freed before its replay starts is not replayed.
+queued number whose frame is freed before its replay starts is not replayed.
+
+A replay frame starts at a frame boundary on ``mac_tx`` once enough of it is buffered that no bank
+slip from a store write still on its way can make one of its beats late. The frame is ready when any
+of these holds:
+
+- The whole frame is buffered.
+- Nine of its beats are buffered.
+- Two of its beats are buffered, and no new-frame beat has been on ``mac_tx`` in the eight cycles
+  before the cycle in which the replay's first beat is shown.
+
+Until then new frames can start ahead of it. On an idle line the third case applies, and the first
+replayed beat follows the NACK as the Huemul-LLR specification gives.
 
 Delivery
 ~~~~~~~~
@@ -710,6 +721,9 @@ cycle to that read and to the reads queued behind it. The top writes a beat when
 ``mac_tx_tready`` are 1, at ``st_wr_addr``, with ``mac_tx_tdata``. Ring address *a* selects bank
 *a* [1:0] and row *a* [9:2].
 
+Writes and reads both reach the banks 2 cycles after they leave the partition. A beat taken in cycle
+*t* can therefore slip only a read whose data would otherwise return in cycle *t* + 7 or later.
+
 Where requests meet
 -------------------
 
@@ -748,7 +762,7 @@ Where requests meet
      - The space is kept until the replay's reads are issued.
    * - ``mac_tx`` at a frame boundary
      - New frame and replay frame
-     - The replay goes first once two of its beats are buffered.
+     - The replay goes first once it is ready to start (section Replay).
    * - ``mac_tx`` after a core reset
      - Closing beat and frames
      - The closing beat goes first.

@@ -129,9 +129,10 @@ number that is already queued is not queued again, and a number that is not outs
 as stale and dropped. A number that finds the queue full is dropped without a count, and the far end
 NACKs it again when its gap timer expires. For the number at the head of the queue the scheduler reads
 the index entry, then issues one store read a cycle, each only against a reserved slot of the 16-beat
-replay FIFO. The output mux starts a replay frame at the next frame boundary once two of its beats, or
-the whole frame, are in the FIFO. A replay has priority over a new frame at a boundary. Replayed frames
-carry the retransmitted flag and are not written to the store again.
+replay FIFO. The output mux starts a replay frame at a frame boundary once enough of it is in the FIFO
+that no later beat can arrive too late (see Replay start). A replay that is ready has priority over a
+new frame at a boundary. Replayed frames carry the retransmitted flag and are not written to the store
+again.
 
 The far end sends every NACK range twice, and the repeat usually arrives after the first replay has
 started, when the number is no longer queued. The scheduler therefore keeps the numbers of its last
@@ -370,10 +371,11 @@ word decoder, which registers it at the end of the cycle.
    * - 13
      - First replayed beat visible at ``mac_tx``
 
-The remaining three cycles are kept for one bank-conflict slip and for register stages that layout
-may add to the store links. From ``st_rd_valid`` at the partition pin (cycle 3) to
-``st_rd_data_valid`` at the partition pin is 7 cycles without a slip. The testbench measures the
-figure as ``nack_to_mac_cycles``.
+The remaining three cycles are kept for register stages that layout may add to the store links. On an
+idle line no write can slip a read, and the replay starts with two beats buffered. With new frames on
+the line the start waits as Replay start describes, and the figure does not apply. From
+``st_rd_valid`` at the partition pin (cycle 3) to ``st_rd_data_valid`` at the partition pin is 7
+cycles without a slip. The testbench measures the figure as ``nack_to_mac_cycles``.
 
 Before cycle 0 the word crosses from the PCS. The top's PCS stage samples it at a ``pcs_clk{n}``
 edge, the partition's PCS register takes it at the next edge and the crossing writes it at the edge
@@ -403,6 +405,54 @@ kept in nine equal registers: one gives the head's sequence number, length and l
 the other eight selects one 32-bit slice of the word. With a single register, the select's fanout
 needed a chain of seven buffers across the FIFO, which took 0.59 ns of the cycle into ``mac_tx`` at SS
 (run P39). An assertion checks that the copies agree.
+
+Replay start
+~~~~~~~~~~~~
+
+New frames are written to the store until a replay takes ``mac_tx``, and each write to the bank of a
+waiting read slips that read and every read behind it. Those slips are not bounded before the start,
+so the start rule must look at what is already in the FIFO and at the writes that can still arrive.
+
+Take a frame whose first beat is pushed in cycle *s*. Its beat *j* is pushed in cycle *s* + *j* or
+later, and a beat can be pushed in the cycle after its data are written to the FIFO. The FIFO count in
+cycle *s* holds the beats returned up to cycle *s* − 1. The delays on the way are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Cycles
+   * - New-frame beat taken from the ``mac_tx`` register to its bank write (write link)
+     - 2
+   * - Bank read issued to data written to the FIFO (bank, select register, return link)
+     - 5
+
+A beat taken in cycle *t* can only slip a read issued at the bank in *t* + 2 or later, which the FIFO
+shows from *t* + 8 on. The writes not yet seen in cycle *s* are therefore those of new-frame beats in
+the ``mac_tx`` register in cycles *s* − 7 to *s*, at most *w* = 8. No other beat is written later,
+because the replay holds ``mac_tx`` from *s* on. With *m* beats in the FIFO, each later read is issued
+at the bank one cycle after the one before it unless a write slips it, so beat *j* (*j* ≥ *m*) reaches
+the FIFO by *s* + *j* − *m* + *w*. It is in time when *w* ≤ *m* − 1.
+
+A read that instead waited for a FIFO credit is issued in the cycle after the beat 16 places ahead of
+it leaves the FIFO, and reaches the FIFO 8 cycles later, which leaves 6 cycles for slips before it is
+due. When that beat belongs to this frame, the read reaches the bank after the last write that can
+still come, unless the MAC holds that write's beat in the ``mac_tx`` register, and the hold delays the
+replay's beats by as much. When it belongs to an earlier replay frame that ended *g* cycles before
+*s*, the read has *g* more cycles in hand, and at most *g* + 3 writes can reach it: the *g* beats sent
+since and the three that the write link and the ``mac_tx`` register can still hold.
+
+The mux therefore starts a replay frame when one of these holds:
+
+- The whole frame is in the FIFO.
+- At least 9 beats are in the FIFO, which covers *w* = 8.
+- At least 2 beats are in the FIFO and no new-frame beat was in the ``mac_tx`` register in cycles
+  *s* − 7 to *s*, so *w* = 0. One beat would do, but two keep the steps of the latency table.
+
+The window of 8 cycles follows the two write link stages and the five-cycle return, so a register
+stage added to either link adds a cycle to the window and a beat to the threshold. A simulation
+assertion in the mux fails if a started replay frame ever finds the FIFO empty.
 
 Clocks and scheduled skew
 -------------------------

@@ -153,6 +153,8 @@ module llr_port #(
   logic [4:0]   side_bytes;
   logic         replay_has_one;
   logic         replay_has_two;
+  logic         replay_has_nine;
+  logic         replay_has_frame;
   logic [255:0] replay_data;
   logic [11:0]  replay_seq;
   logic         replay_last;
@@ -343,6 +345,8 @@ module llr_port #(
     .data       (st_rd_data),
     .has_one    (replay_has_one),
     .has_two    (replay_has_two),
+    .has_nine   (replay_has_nine),
+    .has_frame  (replay_has_frame),
     .head_data  (replay_data),
     .head_seq   (replay_seq),
     .head_last  (replay_last),
@@ -357,6 +361,8 @@ module llr_port #(
     .link_up         (link_up),
     .replay_has_one  (replay_has_one),
     .replay_has_two  (replay_has_two),
+    .replay_has_nine (replay_has_nine),
+    .replay_has_frame(replay_has_frame),
     .replay_data     (replay_data),
     .replay_seq      (replay_seq),
     .replay_last     (replay_last),

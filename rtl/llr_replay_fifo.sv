@@ -18,6 +18,8 @@ module llr_replay_fifo (
 
   output logic         has_one,
   output logic         has_two,
+  output logic         has_nine,
+  output logic         has_frame,
   output logic [255:0] head_data,
   output logic [11:0]  head_seq,
   output logic         head_last,
@@ -36,6 +38,10 @@ module llr_replay_fifo (
   logic [3:0]   read_ptr_q;
   (* keep *) logic [SLICES-1:0][3:0] read_slice_ptr_q;
   logic [4:0]   filled_next;
+  logic [4:0]   ends_q;
+  logic [4:0]   ends_next;
+  logic         end_in;
+  logic         end_out;
   logic [DEPTH-1:0] entry_gclk;
   logic [255:0] entry_data [DEPTH];
   logic [DEPTH-1:0][11:0] entry_seq_q;
@@ -52,16 +58,32 @@ module llr_replay_fifo (
     end
   end
 
+  // count filled beats that end a frame
+  assign end_in = data_valid && entry_last_q[data_ptr_q];
+  assign end_out = pop && head_last;
+
+  always_comb begin
+    ends_next = ends_q;
+    if (end_in && !end_out) begin
+      ends_next = ends_q + 5'd1;
+    end else if (!end_in && end_out) begin
+      ends_next = ends_q - 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved_q <= 5'd0;
       filled_q <= 5'd0;
+      ends_q <= 5'd0;
       side_ptr_q <= 4'd0;
       data_ptr_q <= 4'd0;
       read_ptr_q <= 4'd0;
       read_slice_ptr_q <= '0;
       has_one <= 1'b0;
       has_two <= 1'b0;
+      has_nine <= 1'b0;
+      has_frame <= 1'b0;
     end else begin
       if (reserve && !pop) begin
         reserved_q <= reserved_q + 5'd1;
@@ -71,6 +93,9 @@ module llr_replay_fifo (
       filled_q <= filled_next;
       has_one <= (filled_next != 5'd0);
       has_two <= (filled_next > 5'd1);
+      has_nine <= (filled_next > 5'd8);
+      ends_q <= ends_next;
+      has_frame <= (ends_next != 5'd0);
       if (side_valid) begin
         side_ptr_q <= side_ptr_q + 4'd1;
       end

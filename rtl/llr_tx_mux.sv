@@ -8,6 +8,8 @@ module llr_tx_mux (
 
   input  logic         replay_has_one,
   input  logic         replay_has_two,
+  input  logic         replay_has_nine,
+  input  logic         replay_has_frame,
   input  logic [255:0] replay_data,
   input  logic [11:0]  replay_seq,
   input  logic         replay_last,
@@ -40,6 +42,10 @@ module llr_tx_mux (
 
   localparam int BEAT_BITS = 256 + 32 + 1 + 14 + 10;
 
+  // A new-frame beat taken from the output register in cycle t is written to its bank in t + 2. A read
+  // that it slips there would have reached the FIFO in t + 7, so the slip is not seen in the count before t + 8.
+  localparam logic [2:0] WRITE_WINDOW = 3'd7;
+
   typedef enum logic [1:0] {
     MODE_BOUNDARY,
     MODE_NEW,
@@ -58,6 +64,8 @@ module llr_tx_mux (
   logic                 hold_frame_q;
   logic                 hold_replay_q;
   logic                 sent_valid_q;
+  logic [2:0]           write_wait_q;
+  logic                 write_quiet;
   logic [11:0]          sent_after_q;
   logic [BEAT_BITS-1:0] out_q;
   logic [BEAT_BITS-1:0] hold_q;
@@ -79,7 +87,12 @@ module llr_tx_mux (
 
   // take a beat only while the hold register is empty
   assign accept = !hold_valid_q;
-  assign replay_start = replay_has_two || (replay_has_one && replay_last);
+
+  // Start a replay frame only when each of its beats will be buffered by the time it is due. Every
+  // new-frame beat in the output register in the last 8 cycles can still slip the reads behind it, so the
+  // frame waits for 9 beats or all of them unless no such beat is left.
+  assign write_quiet = (write_wait_q == 3'd0) && !out_write_q;
+  assign replay_start = replay_has_frame || replay_has_nine || (replay_has_two && write_quiet);
 
   // Discard whole replay frames that have not started once the link leaves UP, because
   // the scheduler still completes the reads of the frame it is on.
@@ -162,6 +175,17 @@ module llr_tx_mux (
 
   assign closing_done = !closing_q;
 
+  // age the last new-frame beat in the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_wait_q <= 3'd0;
+    end else if (out_write_q) begin
+      write_wait_q <= WRITE_WINDOW;
+    end else if (write_wait_q != 3'd0) begin
+      write_wait_q <= write_wait_q - 3'd1;
+    end
+  end
+
   // output register with a hold register behind it
   // mac_tx_tready only chooses between the two registers and enables loads. Every decision behind it is
   // made from registers or from push, which does not depend on it.
@@ -222,6 +246,7 @@ module llr_tx_mux (
   end
 
   assign mac_tx_tvalid = out_valid_q;
+
   assign {mac_tx_tdata, mac_tx_tkeep, mac_tx_tlast, mac_tx_tuser, st_wr_addr} = out_q;
   assign st_wr_en = out_write_q;
 
@@ -245,5 +270,20 @@ module llr_tx_mux (
 
   assign sent_valid = sent_valid_q;
   assign sent_after = sent_after_q;
+
+  // Check that a started replay frame always has its next beat buffered. The check waits for the first
+  // reset, because the mode register holds its power-up value until then.
+`ifndef SYNTHESIS
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end else begin
+      assert (!checks_on || !(mode_q == MODE_REPLAY && accept && !closing_q && !replay_has_one))
+        else $error("replay frame found the replay FIFO empty");
+    end
+  end
+`endif
 
 endmodule
