@@ -86,8 +86,10 @@ Huemul-LLR interface specification. Testbench runs are named by their plusargs.
      - A new frame's bank write wins over a replay read, the read slips one cycle, and with one beat
        buffered ``mac_tx_tvalid`` falls inside the replay frame. Throughput drops below 100%.
      - medium
-     - A replay frame starts once two of its beats, or the whole frame, are buffered. The first
-       replayed beat reaches the MAC in cycle 13 of 16.
+     - A replay frame starts once the whole frame or nine of its beats are buffered, or two beats
+       with no new-frame beat on ``mac_tx`` in the eight cycles before, so that no slip from a write
+       still on its way can make a later beat late. The first replayed beat reaches the MAC in cycle
+       13 of 16.
      - ``+test=dr_replay``, ``+test=workload`` (both figures)
    * - DR-11
      - With the partner silent or an INIT pending, ``sw_tx_tready`` stays low and a configuration
