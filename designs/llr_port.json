@@ -81,15 +81,15 @@
     "plusargs": [
       "+test=smoke",
       "+test=workload",
-      "+test=config",
+      "+test=config +then=cfg_held",
       "+test=reset_core",
       "+test=reset_pcs",
       "+test=dr_loss",
-      "+test=dr_ctl",
+      "+test=dr_ctl +then=ctl_burst",
       "+test=dr_init",
       "+test=dr_ring",
       "+test=dr_dup",
-      "+test=dr_replay",
+      "+test=dr_replay +then=replay_gap",
       "+test=dr_cut"
     ]
   },

@@ -513,6 +513,10 @@ module llr_tb;
   logic command_open [4];
   int   since_response [4];
   int   responses [4];
+  int   commands_taken [4];
+  int   command_cycle [4];
+  int   response_cycle [4];
+  int   response_busy [4];
   initial begin
     for (int n = 0; n < 4; n++) begin
       since_replay_or_hold[n] = 100;
@@ -520,6 +524,10 @@ module llr_tb;
       command_open[n] = 1'b0;
       since_response[n] = 100;
       responses[n] = 0;
+      commands_taken[n] = 0;
+      command_cycle[n] = 0;
+      response_cycle[n] = 0;
+      response_busy[n] = 0;
     end
   end
   always @(posedge core_clk) begin
@@ -554,13 +562,20 @@ module llr_tb;
         if (command_in && command_open[n] && !response_out) begin
           fail($sformatf("port %0d: configuration frame taken while a command is outstanding", n));
         end
+        if (command_open[n] && ((sw_rx_tvalid[n] && !sw_rx_tuser[n][1]) || !sw_rx_tready[n])) response_busy[n]++;
         if (response_out) begin
           if (!command_open[n]) fail($sformatf("port %0d: configuration response with no command outstanding", n));
           command_open[n] = 1'b0;
           since_response[n] = 0;
           responses[n]++;
+          response_cycle[n] = int'(core_cycle);
         end
-        if (command_in) command_open[n] = 1'b1;
+        if (command_in) begin
+          command_open[n] = 1'b1;
+          commands_taken[n]++;
+          command_cycle[n] = int'(core_cycle);
+          response_busy[n] = 0;
+        end
       end
     end
   end
@@ -2810,7 +2825,333 @@ module llr_tb;
     end
   endtask
 
+  // bench words straight onto one port's pcs_ctl_rx, one a PCS cycle
+  task automatic queue_words(input int n, input logic [63:0] words [$]);
+    pcs_edge(n, 1'b0, 1);
+    case (n)
+      0: lane[0].channel.queue_words(words);
+      1: lane[1].channel.queue_words(words);
+      2: lane[2].channel.queue_words(words);
+      default: lane[3].channel.queue_words(words);
+    endcase
+  endtask
+
+  // longest run of words on pcs_ctl_rx on consecutive PCS cycles, over the next count edges
+  task automatic word_run(input int n, input int count, output int longest, output int total);
+    int run;
+    run = 0;
+    longest = 0;
+    total = 0;
+    for (int i = 0; i < count; i++) begin
+      pcs_edge(n, 1'b1, 1);
+      if (pcs_ctl_rx_valid[n] === 1'b1) begin
+        run++;
+        total++;
+        if (run > longest) longest = run;
+      end else begin
+        run = 0;
+      end
+    end
+  endtask
+
+  // NACK words back to back on pcs_ctl_rx, every number in them stale
+  localparam int BURST_GROUPS = 8;
+  task automatic test_ctl_burst();
+    logic [63:0]      words [$];
+    logic [63:0]      nack;
+    logic [63:0]      bad_ack;
+    logic [3:0][10:0] ranges;
+    logic [31:0]      stale;
+    logic [31:0]      crc_errors;
+    int               longest;
+    int               total;
+
+    // bring port 0 up again with nothing sent, by clearing and setting enable
+    progress("port 0 enabled again, so that it comes up with no data frame sent");
+    traffic(0, 1'b0, SIZE_MIXED, 0, 0);
+    wait_line_idle(0, 100);
+    restart_port(0);
+    wait_up(4'b0001, 10000);
+    if (channel_stat[0].next_seq != 12'd0) fail($sformatf("port 0: %0d frames sent since enable", channel_stat[0].next_seq));
+    hold_acks(0, 1'b1);
+    cycles(100);
+    reg_write(0, 8'd0, REG_NACK_STALE, '0);
+    reg_write(0, 8'd0, REG_CTL_CRC_ERRORS, '0);
+
+    // build groups of three NACK words of four ranges and an ACK word with a wrong CRC-5
+    ranges = {{9'd30, 2'd3}, {9'd20, 2'd3}, {9'd10, 2'd3}, {9'd0, 2'd3}};
+    nack = make_nack(12'd100, 4, ranges);
+    bad_ack = make_ack(12'd100) ^ 64'h1;
+    for (int group = 0; group < BURST_GROUPS; group++) begin
+      repeat (3) words.push_back(nack);
+      words.push_back(bad_ack);
+    end
+    progress($sformatf("%0d words on consecutive PCS cycles: %0d NACK words naming %0d numbers, %0d ACK words with a wrong CRC-5",
+                       words.size(), 3 * BURST_GROUPS, 48 * BURST_GROUPS, BURST_GROUPS));
+    fork
+      queue_words(0, words);
+      word_run(0, 60, longest, total);
+    join
+    if (longest != words.size() || total != words.size()) begin
+      fail($sformatf("port 0: the bench offered %0d words, %0d of them on consecutive cycles, expected %0d", total, longest, words.size()));
+    end
+    cycles(600);
+
+    // check that every word was taken and counted
+    reg_read(0, 8'd0, REG_NACK_STALE, stale);
+    reg_read(0, 8'd0, REG_CTL_CRC_ERRORS, crc_errors);
+    progress($sformatf("port 0: NACK_STALE %0d, CTL_CRC_ERRORS %0d", stale, crc_errors));
+    if (stale != 32'(48 * BURST_GROUPS)) begin
+      fail($sformatf("port 0: NACK_STALE %0d after %0d NACK words naming only numbers that are not outstanding, expected %0d",
+                     stale, 3 * BURST_GROUPS, 48 * BURST_GROUPS));
+    end
+    if (crc_errors != 32'(BURST_GROUPS)) begin
+      fail($sformatf("port 0: CTL_CRC_ERRORS %0d after %0d ACK words with a wrong CRC-5, expected %0d", crc_errors, BURST_GROUPS, BURST_GROUPS));
+    end
+    hold_acks(0, 1'b0);
+    begin
+      logic [2:0] state;
+      link_state(0, state);
+      if (state != LINK_UP) fail($sformatf("port 0: link state %0d after the burst", state));
+    end
+  endtask
+
+  // A 12-beat frame is lost on the line while two-beat frames stream with 0 to 2 idle cycles between
+  // them. ACK_INTERVAL 1 brings the port's own NACK, so the replay meets the stream at a frame boundary.
+  localparam int GAP_ROUNDS = 150;
+  localparam int GAP_STREAM_FRAMES = 60;
+  task automatic test_replay_gap();
+    logic [11:0] lost;
+    int          amid;
+    int          rounds;
+    progress($sformatf("%0d rounds on port 0: a lost 12-beat frame, then %0d two-beat frames, ACK_INTERVAL 1",
+                       GAP_ROUNDS, GAP_STREAM_FRAMES));
+    traffic(0, 1'b0, SIZE_MIXED, 0, 0);
+    @(negedge core_clk);
+    channel_ctrl[0] = clean_channel(0);
+    set_timing(0, 16'd600, 16'd1500, 8'd1);
+    amid = 0;
+    rounds = 0;
+    for (int round = 0; round < GAP_ROUNDS && error_count() == 0; round++) begin
+      logic replayed;
+      wait_line_idle(0, 10);
+      @(negedge core_clk);
+      lost = channel_stat[0].next_seq;
+      channel_ctrl[0].drops[0] = drop(lost, 1, 1);
+      channel_ctrl[0].generation = channel_ctrl[0].generation + 4'd1;
+      replays_seen[0].delete();
+
+      // send the 12-beat frame, then the stream right behind it
+      source_ctrl[0].fixed_length = 16'd384;
+      traffic(0, 1'b1, SIZE_MIXED, 0, 1);
+      while (serial_next[0] < source_ctrl[0].frame_limit) @(posedge core_clk);
+      @(negedge core_clk);
+      source_ctrl[0].fixed_length = '0;
+      source_ctrl[0].idle_max = 8'd2;
+      traffic(0, 1'b1, SIZE_MINIMUM, 67, GAP_STREAM_FRAMES);
+      replayed = 1'b0;
+      while (serial_next[0] < source_ctrl[0].frame_limit) begin
+        @(posedge core_clk);
+        if (!replayed && replays_seen[0].size() != 0) begin
+          replayed = 1'b1;
+          amid++;
+        end
+      end
+      rounds++;
+    end
+    @(negedge core_clk);
+    source_ctrl[0].idle_max = '0;
+    progress($sformatf("port 0: %0d rounds, %0d replays of the lost frame started while the stream was running", rounds, amid));
+    if (amid < rounds / 2) fail($sformatf("port 0: only %0d of %0d replays met the stream", amid, rounds));
+    drain(20000);
+    set_timing(0, 16'd600, 16'd1500, 8'd32);
+  endtask
+
+  // Configuration commands offered 20 cycles after a data frame that the MAC holds. The MAC lets go 100 to
+  // 200 cycles later, and every command must be answered within 64 cycles of being taken all the same.
+  localparam int HELD_ROUNDS = 7;
+  localparam int RESPONSE_LIMIT_CYCLES = 64;
+  task automatic test_cfg_held();
+    int         beats [HELD_ROUNDS];
+    logic [7:0] address [HELD_ROUNDS];
+    string      command_name [HELD_ROUNDS];
+    int         behind;
+    beats = '{3, 2, 3, 4, 3, 2, 3};
+    address = '{REG_STATUS, REG_TX_FRAMES, REG_CTRL, REG_STATUS, REG_TX_FRAMES, REG_STATUS, REG_TX_FRAMES};
+    command_name = '{"read of STATUS", "read of TX_FRAMES", "write of CTRL clearing enable", "read of STATUS",
+                     "read of TX_FRAMES", "read of STATUS", "read of TX_FRAMES"};
+    behind = 0;
+    traffic(0, 1'b0, SIZE_MIXED, 0, 0);
+    @(negedge core_clk);
+    channel_ctrl[0] = clean_channel(0);
+    reg_write(0, 8'd0, REG_INIT_HOLDOFF, 32'd200);
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      int          hold;
+      int          waited;
+      int          offered_cycle;
+      int          latency;
+      int          first_serial;
+      logic [7:0]  status;
+      logic [31:0] value;
+      string       when;
+      hold = 100 + 100 * round / (HELD_ROUNDS - 1);
+      wait_line_idle(0, 50);
+      first_serial = lowest_missing(0);
+
+      // hold the MAC and send a data frame into it
+      @(negedge core_clk);
+      channel_ctrl[0].tready_pct = 8'd0;
+      source_ctrl[0].fixed_length = 16'(32 * beats[round]);
+      traffic(0, 1'b1, SIZE_MIXED, 0, 1);
+      waited = 0;
+      while (serial_next[0] < source_ctrl[0].frame_limit && waited < 40) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      @(negedge core_clk);
+      source_ctrl[0].fixed_length = '0;
+      cycles(20);
+
+      // offer the command, and let the MAC go later
+      config_issue(0, address[round] == REG_CTRL ? OP_WRITE : OP_READ, 8'd0, address[round], '0, 0);
+      offered_cycle = int'(core_cycle);
+      while (int'(core_cycle) < offered_cycle + hold) @(posedge core_clk);
+      @(negedge core_clk);
+      channel_ctrl[0].tready_pct = 8'd100;
+      config_complete(0, status, value);
+      latency = response_cycle[0] - command_cycle[0];
+      if (command_cycle[0] < offered_cycle + hold) begin
+        behind++;
+        when = "while the MAC held";
+      end else begin
+        when = "after the MAC let go";
+      end
+      progress($sformatf("port 0: %s behind a %0d-beat frame taken %s, MAC held %0d cycles, answered %0d cycles after it was taken (%0d busy)",
+                         command_name[round], beats[round], when, hold, latency, response_busy[0]));
+      if (latency > RESPONSE_LIMIT_CYCLES + response_busy[0]) begin
+        fail($sformatf("port 0: response to the %s on sw_rx %0d cycles after its first beat was taken behind a held %0d-beat frame, sw_rx idle and ready, expected at most %0d",
+                       command_name[round], latency, beats[round], RESPONSE_LIMIT_CYCLES));
+      end
+
+      // enable the port again, since clearing enable lost the held frame
+      if (address[round] == REG_CTRL) begin
+        wait_line_idle(0, 50);
+        scoreboard.excuse(0, first_serial, offered(0) - 1);
+        restart_numbering(0);
+        reg_write(0, 8'd0, REG_CTRL, 32'd1);
+        wait_up(4'b0001, 10000);
+      end
+    end
+    if (behind == 0) fail("port 0: no command was taken while the MAC held mac_tx");
+    drain(20000);
+  endtask
+
+  // ACK words of the newest frame received on every PCS cycle while 64-byte frames stream, so the ring
+  // tail moves by a frame about every other cycle. Whether the tail keeps up can depend on the phase of
+  // the ACK words against the frames, so every port runs, each at its own PCS phase, and the far end
+  // takes 0 to 3 more cycles to see each frame in turn.
+  localparam int ACK_FAST_CYCLES = 12000;
+  localparam int ACK_FAST_DELAYS = 4;
+  task automatic test_ack_fast();
+    int  beats [4];
+    int  refused [4];
+    int  worst_ring [4];
+    real pct;
+    for (int n = 0; n < 4; n++) begin
+      traffic(n, 1'b0, SIZE_MIXED, 0, 0);
+      wait_line_idle(n, 100);
+      set_timing(n, 16'd600, 16'd1500, 8'd1);
+    end
+
+    // replace the ports' own ACK and NACK words with the far end's
+    for (int n = 0; n < 4; n++) begin
+      @(negedge core_clk);
+      channel_ctrl[n] = clean_channel(n);
+      channel_ctrl[n].ctl_drop_types = 8'b0011_1110;
+      channel_ctrl[n].far_acks = 1'b1;
+    end
+    for (int delay = 0; delay < ACK_FAST_DELAYS; delay++) begin
+      for (int n = 0; n < 4; n++) wait_line_idle(n, 50);
+      progress($sformatf("64-byte frames back to back, the MAC always ready, an ACK of the newest frame received on every PCS cycle, far end %0d cycles later",
+                         delay));
+      @(negedge core_clk);
+      for (int n = 0; n < 4; n++) begin
+        channel_ctrl[n].far_delay = 8'(delay);
+        source_ctrl[n].enable = 1'b1;
+        source_ctrl[n].size_mode = SIZE_MINIMUM;
+        source_ctrl[n].idle_pct = '0;
+        source_ctrl[n].frame_limit = '0;
+      end
+      cycles(1000);
+
+      // count beats and refused first beats
+      for (int n = 0; n < 4; n++) begin
+        beats[n] = 0;
+        refused[n] = 0;
+        worst_ring[n] = 0;
+      end
+      for (int i = 0; i < ACK_FAST_CYCLES; i++) begin
+        @(posedge core_clk);
+        for (int n = 0; n < 4; n++) begin
+          if (mac_tx_tvalid[n] && mac_tx_tready[n]) beats[n]++;
+          if (int'(channel_stat[n].ring_beats) > worst_ring[n]) worst_ring[n] = int'(channel_stat[n].ring_beats);
+          if (sw_tx_tvalid[n] && !source_in_frame[n] && !sw_tx_tready[n] &&
+              int'(channel_stat[n].ring_beats) <= RING_CHECK_BEATS && channel_stat[n].ring_frames < 500) begin
+            refused[n]++;
+            if (refused[n] == 1) begin
+              progress($sformatf("port %0d: sw_tx_tready 0 at a first beat while unfreed frames hold at most %0d ring beats and %0d frames",
+                                 n, channel_stat[n].ring_beats, channel_stat[n].ring_frames));
+            end
+          end
+        end
+      end
+      for (int n = 0; n < 4; n++) traffic(n, 1'b0, SIZE_MIXED, 0, 0);
+
+      // check every first beat and every cycle of mac_tx
+      for (int n = 0; n < 4; n++) begin
+        pct = 100.0 * real'(beats[n]) / real'(ACK_FAST_CYCLES);
+        progress($sformatf("port %0d: mac_tx %.2f%% of %0d cycles, %0d first beats refused, at most %0d ring beats unfreed",
+                           n, pct, ACK_FAST_CYCLES, refused[n], worst_ring[n]));
+        if (refused[n] != 0) begin
+          fail($sformatf("port %0d: sw_tx_tready 0 in %0d cycles at a first beat with at most %0d of the ring's 1024 beats unfreed",
+                         n, refused[n], RING_CHECK_BEATS));
+        end
+        if (beats[n] != ACK_FAST_CYCLES) fail($sformatf("port %0d: mac_tx carried %.2f%% of %0d cycles, expected 100%%", n, pct, ACK_FAST_CYCLES));
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      wait_line_idle(n, 100);
+      @(negedge core_clk);
+      channel_ctrl[n] = clean_channel(n);
+    end
+    drain(20000);
+    for (int n = 0; n < 4; n++) set_timing(n, 16'd600, 16'd1500, 8'd32);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "smoke":      test_smoke();
+      "workload":   test_workload();
+      "config":     test_config();
+      "reset_core": test_reset_core();
+      "reset_pcs":  test_reset_pcs();
+      "dr_loss":    test_dr_loss();
+      "dr_ctl":     test_dr_ctl();
+      "dr_init":    test_dr_init();
+      "dr_ring":    test_dr_ring();
+      "dr_dup":     test_dr_dup();
+      "dr_replay":  test_dr_replay();
+      "dr_cut":     test_dr_cut();
+      "ctl_burst":  test_ctl_burst();
+      "replay_gap": test_replay_gap();
+      "cfg_held":   test_cfg_held();
+      "ack_fast":   test_ack_fast();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run selection and verdict
+  string next_test;
   initial begin
     use_peer = 1'b0;
     peer_reset_n = 1'b0;
@@ -2867,21 +3208,16 @@ module llr_tb;
       default:     power_up(16'd600, 16'd1500, 4'hF, 1'b0);
     endcase
 
-    case (test_name)
-      "smoke":      test_smoke();
-      "workload":   test_workload();
-      "config":     test_config();
-      "reset_core": test_reset_core();
-      "reset_pcs":  test_reset_pcs();
-      "dr_loss":    test_dr_loss();
-      "dr_ctl":     test_dr_ctl();
-      "dr_init":    test_dr_init();
-      "dr_ring":    test_dr_ring();
-      "dr_dup":     test_dr_dup();
-      "dr_replay":  test_dr_replay();
-      "dr_cut":     test_dr_cut();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // run a second test from where the first left the links
+    if ($value$plusargs("then=%s", next_test)) begin
+      cycles(100);
+      progress($sformatf("finished with %0d errors, test %s follows", error_count(), next_test));
+      test_name = next_test;
+      progress("start");
+      run_test(test_name);
+    end
     cycles(100);
     progress($sformatf("finished with %0d errors", error_count()));
     finish_run(error_count());

@@ -109,6 +109,10 @@ module llr_tb_channel
   int          init_drops;
   int          init_ack_drops;
   logic [11:0] init_delivered [$];
+  logic        far_newest_valid;
+  logic [11:0] far_newest;
+  logic [11:0] far_arrival_seq [$];
+  int          far_arrival_cycle [$];
 
   // NACK history of each number. A naming is either a first NACK, a gap timeout after the last one, or
   // the one repeat of a first NACK, and where both fit both readings are kept. The repeat leaves at the
@@ -233,6 +237,8 @@ module llr_tb_channel
     inject_seen = 1'b0;
     frame_inject_seen = 1'b0;
     newest_good = '0;
+    far_newest_valid = 1'b0;
+    far_newest = '0;
     inject_done = 1'b0;
     inject_time_ps = '0;
     out_is_inject = 1'b0;
@@ -406,6 +412,9 @@ module llr_tb_channel
   task automatic restart_sequence();
     expected_seq = '0;
     newest_good = ack_base;
+    far_newest_valid = 1'b0;
+    far_arrival_seq.delete();
+    far_arrival_cycle.delete();
     sent.delete();
     tx_open = 1'b0;
     tx_stalled = 1'b0;
@@ -471,6 +480,16 @@ module llr_tb_channel
       expect_abort = 1'b1;
     end else begin
       if (seq_restart) restart_sequence();
+      if (!ctrl.far_acks) begin
+        far_newest_valid = 1'b0;
+        far_arrival_seq.delete();
+        far_arrival_cycle.delete();
+      end
+      while (far_arrival_cycle.size() != 0 && far_arrival_cycle[0] + int'(ctrl.far_delay) <= int'(core_cycle)) begin
+        far_newest_valid = 1'b1;
+        far_newest = far_arrival_seq.pop_front();
+        void'(far_arrival_cycle.pop_front());
+      end
       age_acks();
       if (probe_state == PROBE_ARMED && int'(core_cycle) > probe_start + probe_limit()) begin
         fail($sformatf("first NACK of the gap %0d to %0d not at the pin within %0d cycles of the frame that passed it",
@@ -631,6 +650,10 @@ module llr_tb_channel
       if (entry.last) begin
         arriving = 1'b0;
         if (entry.good) begin
+          if (ctrl.far_acks) begin
+            far_arrival_seq.push_back(entry.user[11:0]);
+            far_arrival_cycle.push_back(int'(core_cycle));
+          end
           if (fill_armed && fill_deadline < 0 && entry.user[11:0] == 12'(fill_reference + 1)) begin
             fill_deadline = int'(core_cycle) + FILL_ACK_CYCLES;
           end
@@ -952,6 +975,13 @@ module llr_tb_channel
       end
     end
 
+    // answer as a far end with ACK_INTERVAL 1, an ACK of the newest frame received each cycle, the frames
+    // reaching the far end far_delay core cycles after they leave the line
+    if (ctrl.far_acks && far_newest_valid && pcs_reset_pin_n && core_reset_pin_n) begin
+      word_queue.push_back(make_ack(far_newest));
+      inject_queue.push_back(1'b0);
+    end
+
     if (inject_request != inject_seen) begin
       inject_seen = inject_request;
       word_queue.push_front(inject_word);
@@ -971,6 +1001,15 @@ module llr_tb_channel
       ctl_out_valid <= 1'b0;
     end
   end
+
+  // Queue words of the bench's own behind those waiting. Called between PCS edges, the words leave on
+  // consecutive PCS cycles from the next edge.
+  task automatic queue_words(input logic [63:0] words [$]);
+    foreach (words[i]) begin
+      word_queue.push_back(words[i]);
+      inject_queue.push_back(1'b0);
+    end
+  endtask
 
   // statistics
   assign stat = '{

@@ -65,6 +65,7 @@ package llr_tb_pkg;
     logic        enable;
     size_mode_t  size_mode;
     logic [7:0]  idle_pct;
+    logic [7:0]  idle_max;
     logic [31:0] frame_limit;
     logic [15:0] fixed_length;
   } source_ctrl_t;
@@ -101,6 +102,8 @@ package llr_tb_pkg;
     logic              nack_probe;
     logic              renack_check;
     logic              gap_probe;
+    logic              far_acks;
+    logic [7:0]        far_delay;
   } channel_ctrl_t;
 
   typedef struct packed {

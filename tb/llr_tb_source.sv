@@ -106,7 +106,9 @@ module llr_tb_source
         length_bytes = ctrl.fixed_length != 0 ? ctrl.fixed_length : pick_length(ctrl.size_mode, random);
         beats = frame_beats(int'(length_bytes));
         random = next_random(random);
-        if (ctrl.idle_pct != 0 && random % 100 < ctrl.idle_pct) idle = 1 + int'(random[15:8] % 8);
+        if (ctrl.idle_pct != 0 && random % 100 < ctrl.idle_pct) begin
+          idle = 1 + int'(random[15:8] % (ctrl.idle_max != 0 ? ctrl.idle_max : 8'd8));
+        end
       end
     end
   endtask
