@@ -90,7 +90,7 @@ Huemul-LLR interface specification. Testbench runs are named by their plusargs.
        with no new-frame beat on ``mac_tx`` in the eight cycles before, so that no slip from a write
        still on its way can make a later beat late. The first replayed beat reaches the MAC in cycle
        13 of 16.
-     - ``+test=dr_replay``, ``+test=workload`` (both figures)
+     - ``+test=dr_replay +then=replay_gap``, ``+test=workload`` (both figures)
    * - DR-11
      - With the partner silent or an INIT pending, ``sw_tx_tready`` stays low and a configuration
        frame never reaches the decoder. At power-up this happens on every port.

@@ -713,7 +713,7 @@ Testbench
 
 The self-checking top-level testbench is written from the interface specification by someone other
 than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+``BENCH FAIL``. A run can name a second test with ``+then=NAME``, which starts when the first ends.
 
 .. list-table::
    :header-rows: 1
@@ -726,11 +726,12 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
    * - ``+test=workload``
      - Sustained traffic on all four ports, looped back through a channel that corrupts frames and
        drops and corrupts control words. Prints both figures and gives the activity for power.
-   * - ``+test=config``
+   * - ``+test=config +then=cfg_held``
      - Every register of every port and of the top, every status code, round robin between ports,
        configuration on a port whose partner is silent and at power-up, two configuration frames back
        to back on every port, a port disabled and enabled again while a replay waits (numbering
-       restarts at 0 and no replay leaves), and a write that clears ``CFG_ERRORS``
+       restarts at 0 and no replay leaves), and a write that clears ``CFG_ERRORS``. Then commands taken
+       behind data frames that the MAC holds, each answered within 64 cycles
    * - ``+test=reset_core``
      - Core reset in mid-traffic, closing beats, an access in the first cycle after the reset
    * - ``+test=reset_pcs``
@@ -741,10 +742,11 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
    * - ``+test=dr_loss``
      - The five-loss case (one frame and a later run of 56 lost, twice, so that 15 gap timers run at
        once) and a burst of 200 lost frames
-   * - ``+test=dr_ctl``
+   * - ``+test=dr_ctl +then=ctl_burst``
      - Every control word type, corrupted words from the vector file, the two-bit error 31 bits apart,
        and ten rounds of four nearby losses at ``ack_interval`` 0, each lost frame NACKed within 400
-       cycles of the frame that passes it
+       cycles of the frame that passes it. Then 32 words on consecutive PCS cycles (NACKs of numbers
+       that are not outstanding and ACKs with a wrong CRC-5), every one counted
    * - ``+test=dr_init``
      - One-sided core reset against a far-end model, with INIT and INIT_ACK each dropped once
    * - ``+test=dr_ring``
@@ -753,8 +755,9 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
      - Back-to-back copies of one frame, duplicates of a frame still arriving, scan rate with
        minimum-size frames, and two gaps held beyond the 511-frame offset reach, both NACKed within
        300 cycles once they come within reach
-   * - ``+test=dr_replay``
-     - Long replays at one beat a cycle, the replay start rule with a bank-conflict slip
+   * - ``+test=dr_replay +then=replay_gap``
+     - Long replays at one beat a cycle, the replay start rule with a bank-conflict slip. Then 150
+       replays of a 12-beat frame that meet a stream of two-beat frames, with no gap inside any frame
    * - ``+test=dr_cut``
      - Closing beats after a core reset in mid-frame, a ``sw_rx`` overflow cut
 
