@@ -3152,6 +3152,7 @@ module llr_tb;
 
   // run selection and verdict
   string next_test;
+  logic  second_test;
   initial begin
     use_peer = 1'b0;
     peer_reset_n = 1'b0;
@@ -3208,15 +3209,18 @@ module llr_tb;
       default:     power_up(16'd600, 16'd1500, 4'hF, 1'b0);
     endcase
 
-    run_test(test_name);
+    // run_test is called from one place only, since Verilator copies a task's body into every call
+    second_test = 1'b0;
+    forever begin
+      run_test(test_name);
 
-    // run a second test from where the first left the links
-    if ($value$plusargs("then=%s", next_test)) begin
+      // run a second test from where the first left the links
+      if (second_test || !$value$plusargs("then=%s", next_test)) break;
+      second_test = 1'b1;
       cycles(100);
       progress($sformatf("finished with %0d errors, test %s follows", error_count(), next_test));
       test_name = next_test;
       progress("start");
-      run_test(test_name);
     end
     cycles(100);
     progress($sformatf("finished with %0d errors", error_count()));
