@@ -108,7 +108,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke +then=ack_fast",
       "+test=workload",
       "+test=config +then=cfg_held",
       "+test=reset_core",

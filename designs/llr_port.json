@@ -79,7 +79,7 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke +then=ack_fast",
       "+test=workload",
       "+test=config +then=cfg_held",
       "+test=reset_core",

@@ -3047,11 +3047,13 @@ module llr_tb;
   endtask
 
   // ACK words of the newest frame received on every PCS cycle while 64-byte frames stream, so the ring
-  // tail moves by a frame about every other cycle. Whether the tail keeps up can depend on the phase of
-  // the ACK words against the frames, so every port runs, each at its own PCS phase, and the far end
-  // takes 0 to 3 more cycles to see each frame in turn.
-  localparam int ACK_FAST_CYCLES = 12000;
-  localparam int ACK_FAST_DELAYS = 4;
+  // tail moves by a frame about every other cycle. Whether each ACK word that the port takes names a newer
+  // frame than the last one depends on where the PCS edges fall against the frames. Each round therefore
+  // moves the far end's sampling point, to 0 to 240 ps before the word leaves and 0 or 1 cycle behind.
+  localparam int ACK_FAST_CYCLES = 2000;
+  localparam int ACK_FAST_DELAYS = 2;
+  localparam int ACK_FAST_LEADS = 6;
+  localparam int ACK_FAST_LEAD_PS [ACK_FAST_LEADS] = '{0, 80, 120, 160, 200, 240};
   task automatic test_ack_fast();
     int  beats [4];
     int  refused [4];
@@ -3070,19 +3072,24 @@ module llr_tb;
       channel_ctrl[n].ctl_drop_types = 8'b0011_1110;
       channel_ctrl[n].far_acks = 1'b1;
     end
-    for (int delay = 0; delay < ACK_FAST_DELAYS; delay++) begin
+    for (int round = 0; round < ACK_FAST_DELAYS * ACK_FAST_LEADS; round++) begin
+      int delay;
+      int lead;
+      delay = round % ACK_FAST_DELAYS;
+      lead = ACK_FAST_LEAD_PS[round / ACK_FAST_DELAYS];
       for (int n = 0; n < 4; n++) wait_line_idle(n, 50);
-      progress($sformatf("64-byte frames back to back, the MAC always ready, an ACK of the newest frame received on every PCS cycle, far end %0d cycles later",
-                         delay));
       @(negedge core_clk);
+      progress($sformatf("round %0d: 64-byte frames back to back, the MAC always ready, an ACK on every PCS cycle of the newest frame received %0d ps before it, far end %0d cycles behind",
+                         round, lead, delay));
       for (int n = 0; n < 4; n++) begin
         channel_ctrl[n].far_delay = 8'(delay);
+        channel_ctrl[n].far_lead_ps = 16'(lead);
         source_ctrl[n].enable = 1'b1;
         source_ctrl[n].size_mode = SIZE_MINIMUM;
         source_ctrl[n].idle_pct = '0;
         source_ctrl[n].frame_limit = '0;
       end
-      cycles(1000);
+      cycles(200);
 
       // count beats and refused first beats
       for (int n = 0; n < 4; n++) begin
@@ -3113,10 +3120,12 @@ module llr_tb;
         progress($sformatf("port %0d: mac_tx %.2f%% of %0d cycles, %0d first beats refused, at most %0d ring beats unfreed",
                            n, pct, ACK_FAST_CYCLES, refused[n], worst_ring[n]));
         if (refused[n] != 0) begin
-          fail($sformatf("port %0d: sw_tx_tready 0 in %0d cycles at a first beat with at most %0d of the ring's 1024 beats unfreed",
-                         n, refused[n], RING_CHECK_BEATS));
+          fail($sformatf("port %0d, round %0d: sw_tx_tready 0 in %0d cycles at a first beat with at most %0d of the ring's 1024 beats unfreed",
+                         n, round, refused[n], RING_CHECK_BEATS));
         end
-        if (beats[n] != ACK_FAST_CYCLES) fail($sformatf("port %0d: mac_tx carried %.2f%% of %0d cycles, expected 100%%", n, pct, ACK_FAST_CYCLES));
+        if (beats[n] != ACK_FAST_CYCLES) begin
+          fail($sformatf("port %0d, round %0d: mac_tx carried %.2f%% of %0d cycles, expected 100%%", n, round, pct, ACK_FAST_CYCLES));
+        end
       end
     end
     for (int n = 0; n < 4; n++) begin

@@ -111,6 +111,8 @@ module llr_tb_channel
   logic [11:0] init_delivered [$];
   logic        far_newest_valid;
   logic [11:0] far_newest;
+  logic [11:0] far_history_seq [$];
+  realtime     far_history_time [$];
   logic [11:0] far_arrival_seq [$];
   int          far_arrival_cycle [$];
 
@@ -415,6 +417,8 @@ module llr_tb_channel
     far_newest_valid = 1'b0;
     far_arrival_seq.delete();
     far_arrival_cycle.delete();
+    far_history_seq.delete();
+    far_history_time.delete();
     sent.delete();
     tx_open = 1'b0;
     tx_stalled = 1'b0;
@@ -484,11 +488,20 @@ module llr_tb_channel
         far_newest_valid = 1'b0;
         far_arrival_seq.delete();
         far_arrival_cycle.delete();
+        far_history_seq.delete();
+        far_history_time.delete();
       end
       while (far_arrival_cycle.size() != 0 && far_arrival_cycle[0] + int'(ctrl.far_delay) <= int'(core_cycle)) begin
         far_newest_valid = 1'b1;
         far_newest = far_arrival_seq.pop_front();
         void'(far_arrival_cycle.pop_front());
+        far_history_seq.push_back(far_newest);
+        far_history_time.push_back($realtime);
+      end
+      // keep the far end's last few ns of arrivals
+      while (far_history_time.size() > 4 && far_history_time[1] < $realtime - 10.0) begin
+        void'(far_history_seq.pop_front());
+        void'(far_history_time.pop_front());
       end
       age_acks();
       if (probe_state == PROBE_ARMED && int'(core_cycle) > probe_start + probe_limit()) begin
@@ -978,7 +991,7 @@ module llr_tb_channel
     // answer as a far end with ACK_INTERVAL 1, an ACK of the newest frame received each cycle, the frames
     // reaching the far end far_delay core cycles after they leave the line
     if (ctrl.far_acks && far_newest_valid && pcs_reset_pin_n && core_reset_pin_n) begin
-      word_queue.push_back(make_ack(far_newest));
+      word_queue.push_back(make_ack(far_number()));
       inject_queue.push_back(1'b0);
     end
 
@@ -1001,6 +1014,17 @@ module llr_tb_channel
       ctl_out_valid <= 1'b0;
     end
   end
+
+  // take the newest frame that had reached the far end far_lead_ps before now
+  function automatic logic [11:0] far_number();
+    logic [11:0] number;
+    number = far_newest;
+    for (int i = far_history_time.size() - 1; i >= 0; i--) begin
+      number = far_history_seq[i];
+      if (far_history_time[i] <= $realtime - real'(ctrl.far_lead_ps) / 1000.0) break;
+    end
+    return number;
+  endfunction
 
   // Queue words of the bench's own behind those waiting. Called between PCS edges, the words leave on
   // consecutive PCS cycles from the next edge.

@@ -104,6 +104,7 @@ package llr_tb_pkg;
     logic              gap_probe;
     logic              far_acks;
     logic [7:0]        far_delay;
+    logic [15:0]       far_lead_ps;
   } channel_ctrl_t;
 
   typedef struct packed {
