@@ -721,8 +721,10 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
 
    * - Run
      - Content
-   * - ``+test=smoke``
-     - Reset, INIT exchange, a few frames each way on every port
+   * - ``+test=smoke +then=ack_fast``
+     - Reset, INIT exchange, a few frames each way on every port. Then 64-byte frames back to back on
+       every port while a far end ACKs the newest frame on every PCS cycle, at several leads, with
+       ``sw_tx_tready`` never low and ``mac_tx`` busy in every cycle
    * - ``+test=workload``
      - Sustained traffic on all four ports, looped back through a channel that corrupts frames and
        drops and corrupts control words. Prints both figures and gives the activity for power.
