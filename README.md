@@ -16,55 +16,44 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and streamed to GDS: the partition,
-`llr_port`, as P40 with the flow of commit 6bc69c2, and the top, `llr_top`, as T39 on P40 with the
-flow of 83472a0. The figures come from the runs recorded in [runs/](runs/runs.rst), each named there
-with the commit of its flow, and every miss is listed in `signoff/pending`. Figures that rest on the
-SRAMs' typical-only Liberty are estimates.
+The design is **not signed off**, and the current RTL has no routed layout. Four RTL faults were
+mended after the last layouts, each with a bench test that fails on the RTL before its mend: control
+words lost when NACK words come back to back, gaps inside a replay frame on `mac_tx`, a configuration
+command answered late behind data that the MAC holds, and the ring tail stalled by ACKs every second
+cycle. The crossing exceptions now end at the synchronizers' D pins, so the first stages' scan inputs
+are timed, and the hold-buffer check no longer judges a level whose hold is open. The RTL, its bench
+(every run of both levels), coverage and mutants pass through `signoff run` at this landing.
 
-The partition's whole `signoff run` (P40, recorded in `runs/signoff.csv`) ends in SIGNOFF OPEN: 23
-checks pass, LVS and DRC among them, and routing (6 markers, all at an index macro's corner), slack
-(-57.2 ps setup on 42 endpoints, -62.3 ps hold at FF), clocks (port skew 83.8 ps against 50 ps,
-clock slew 89.8 ps against 60 ps at TT) and electrical (819 slew misses) stay open. Most hold misses
-end on replay FIFO entry registers, whose gated clocks come up to about 65 ps later on the routed
-partition than the tree stage estimates (P40). Two changes tried against that were not kept: a clock
-gate for each 32-bit slice of an entry (P42) and the tree builder's buffers at branch points (P43).
-Both made the whole tree later on the global route and overflowed it. The routed database is not
-repaired.
+The partition on the mended RTL (P46) overflowed its global route in 298 edges at the right edge's
+upper part, between the bitmap macro and the `mac_rx` pins, and its detailed route was stopped at
+7,435 markers after six passes. A lower placement density and larger corner blockages made the
+overflow worse (P47 to P49). The configuration request registers, which now load from the `sw_tx`
+pins, were placed in that corner, and registering the command beside the pins is the next trial.
+The record "Partition: four RTL faults mended, the crossing exceptions narrowed, and the gated FIFO
+clocks on the global route" has the runs, and `signoff/pending` lists every miss.
 
-The top's global placement now holds each bank write data register between the four bank pins that
-it drives, which took T38's worst path (-116.5 ps, a register 110 to 380 um above its banks) out of
-the report. The repair of the routed top stopped with a router error (GRT-0703) at its first setup
-move and is off. The records "Top: the bank write registers in their channel, a repair of the routed
-top, and two partition tree trials" and "Partition: a pointer copy for each slice of the head word,
-hold repair before and after routing, and the top on P39" have the figures, and the table below
-gives P40's and T39's where they were measured.
+The figures in the table below are the latest of routed layouts, which were built from the RTL before
+these mends: the partition P40 (flow of commit 6bc69c2) and the top T39 on P40 (flow of 83472a0). They
+stand until both levels are laid out and signed off again. Figures that rest on the SRAMs'
+typical-only Liberty are estimates. On those layouts the partition's `signoff run` ended in SIGNOFF
+OPEN (23 checks passed) and the top's in SIGNOFF FAIL (21 passed). Most of the partition's hold
+misses end on replay FIFO entry registers. On the global route their gated clocks come up to 97 ps
+later than the tree stage estimates, because single branch nets of their trees wander far from the
+straight line (P44). The top's M4.W.3 shapes lie inside the partitions, where the partition's grid
+lands a via4_5_216_96 via on the index macros' M4 power pins; the grid is not changed yet. The n-well
+item of the top's LVS stays a 'tool:' row: the command counts the hardened partition's wells but not
+its taps, and the partition's own well check stands in.
 
-The top's whole `signoff run` on T39 ends in SIGNOFF FAIL: 21 checks pass, gatesim among them. It
-fails routing and LVS on the 6 markers that the detailed route left beside the notch's inner corner
-(one M2 short), and the gatesim row of the pending list, which nothing fails under any more. DRC
-(M4.W.3, 158 shapes, and M4.S.1 at the same marker), slack (setup -67.9 ps on 40 endpoints, hold
--51.5 ps at FF), clocks (pcs_clk0's port skew 154.3 ps against 64 ps, clock slew 154.9 ps at TT),
-electrical (738 slew misses) and levels stay open, and the n-well item stays a 'tool:' row.
+The mutation check's survivors: the control draw catches 20 of 20. The full draw has left one of 30,
+`replay_bytes[0]` stuck at 1 in the byte-enable comparator of byte 14 in `llr_tx_mux.sv`, which
+changes nothing because that comparison of a 5-bit count with 14 does not depend on bit 0; the
+command's proof of it ran out of time, so it counts as a survivor.
 
-The M4.W.3 shapes that the top's DRC finds lie inside the partitions, over their index macros, where
-the partition's grid drops a via4_5_216_96 via from its M5 straps onto the macros' M4 power pins. The
-partition's own DRC item passes on the windows that its run drew. The grid is not changed yet.
-
-The mutation check's survivors: the control draw now catches 20 of 20, since the PCS reset run
-sweeps resets around a failing control word. The full draw leaves one of 30, `replay_bytes[0]` stuck
-at 1 in the byte-enable comparator of byte 14 in `llr_tx_mux.sv`. That comparison of a 5-bit count
-with 14 does not depend on bit 0, so the mutant changes nothing, but the command's proof of it ran
-out of time and it is counted as a survivor.
-
-RTL freeze: the RTL was frozen at commit 1628d15. Two changes have been made since. The pointer
-copies of the replay FIFO's head word (commit b95a212, run P40) have their reason from the
-partition's setup report. A first try from the same report, one-hot copies of the pointer (run P38),
-overflowed the global route and was reverted, as was a clock gate for each 32-bit slice of the
-FIFO's entries, tried from the partition's hold report (run P42). The copies' assertion now waits
-for the first reset, because the top's gate-level bench failed on it from random power-up values
-(run T38); the change is outside synthesis. An RTL change needs a reason from a report, a review
-finding or a failing test.
+RTL freeze: the RTL was frozen at commit 1628d15. The changes since then each have a reason from a
+report or a failing test: the pointer copies of the replay FIFO's head word (b95a212, the partition's
+setup report), the simulation-only wait of their assertion (b4e1eeb, the top's gate-level bench), and
+the four mends above (merge commits 9060a7b, 54035dd and 21c88e1, with the bench tests of c1d7558 and
+the later bench commits).
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
@@ -79,86 +68,20 @@ finding or a failing test.
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
 | Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P40), the top's 44 on its final netlist with the partition's (T39) | `make scan-port scan-top` |
-| Partition about 25,000 cells, top about 16,000 | partition 52,075 synthesized (13,727 flops), top 28,047 (8,804 flops) | synthesis, signoff size |
+| Partition about 25,000 cells, top about 16,000 | partition 53,196 synthesized (13,863 flops) on the current RTL; top 28,047 (8,804 flops) on the earlier RTL (T39) | synthesis, signoff size |
 
 Measured outline of each level:
 
 | Level | Die (um) | Core (um) | Notes |
 |---|---|---|---|
-| `llr_port` | 128.196 x 128.250 | 126.036 x 126.090 | 54.0% starting utilization (P40) |
+| `llr_port` | 129.438 x 129.600 | 127.278 x 127.440 | 53.9% starting utilization on the current RTL (P46); P40 on the earlier RTL: core 126.036 x 126.090 |
 | `llr_top` | 393.120 x 765.180 | | L shape: notch of 134.946 x 557.280 um at the upper right, 25.0% of the die (T38 and T39, on P40's outline) |
 
-The partition is about twice the planned size. It holds about 13,700 flops against the plan's 6,600:
+The partition is about twice the planned size. It holds about 13,900 flops against the plan's 6,600:
 the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256 bits
 wide. `GAP_TIMERS` is at its planned 16; the timers are a few hundred cells, so no value from 8 to 32
-brings the partition near 25,000. Its core is therefore 126 x 126 um, not 95 x 95 um, and the top's
+brings the partition near 25,000. Its core is therefore 127 x 127 um, not 95 x 95 um, and the top's
 outline grew with it.
-
-The partition's detailed route (P15) stops after 30 passes with 15 markers, ten of them at the upper
-right corner of an index macro, after 3 hours 21 minutes on twelve threads. Its first whole `signoff
-run` ends in SIGNOFF FAIL: it passes 21 checks (among them bench, coverage, mutants, gatesim, equiv,
-crossings, grid, power, IR, DRC, sdc, constrained and exceptions) and misses setup by 84.1 ps, hold by
-64.1 ps at FF, the 200 ps slew limit on 519 pins, the port registers' clock skew (107.7 ps against 50
-ps), the routing check on the router's 15 markers and LVS on two of them (shorts). Its structure miss,
-16 unread write-data bits, is now listed in the configuration with its reason. The own checks on its
-final netlist pass scan shift, hold-buffer area (6.50%) and SLVT share (3.49%); flat timing and the
-clock tree check miss (skew 158.6 ps at SS). The record "Partition: routed database, GDS and the first
-whole signoff run" has the figures, and `signoff/pending` lists every miss.
-
-The flow had read P15's routed partition as met because its extraction annotated only one corner;
-it now reads each corner from the SPEF and agrees with signoff. A repair of that database on the
-extracted SPEF (81 slew buffers, setup to +10.1 ps, 2,189 hold buffers) took ten minutes, but its
-detailed route started over at 22,733 markers and was stopped. A hold repair on the global route
-instead (P20) broke setup (-141.7 ps), because the new buffers landed far from their pins beside the
-packed replay FIFO. Most of the hold misses come from the FIFO entries' clock, which arrives up to
-107.7 ps after the mean, so the tree is the next fix. The shift mode's reset paths are gone: the reset
-pins are held deasserted through the shift, as the tester holds them. The record "Partition: extracted
-timing at every corner and the repair on the routed database" has the runs (P16 to P20).
-
-Seven changes to the tree stage were timed on a global route of P15's placement (P25 to P33). One is
-kept, a buffer every 25 um of tree segment, which took setup on that route from -105.7 ps to -37.9 ps
-(P26). The changes to the replay FIFO's gated trees themselves (cloned gates, long-wire buffers,
-branch point buffers, split branch nets, smaller leaf clusters, upper clock layers) left the latest
-entry no more than 11 ps earlier than P26's, and most of them later, because any clock net inside the
-packed FIFO is routed around its cells. The record "Partition clock: the replay FIFO's gated trees"
-has the figures. The partition was routed again later as P36 and P37 (see Status).
-
-The top's clock tree hangs every bank and partition clock pin within 10 ps of its target on the
-tree stage's estimates. Each partition's clock pins and each bank's get a trunk of buffers of their
-own from the port, because they lie beyond reach of the flops' trees. The tree stage marks every net
-of the clock networks as a clock net, and the top routes the clock nets above the leaves on M5 to M7.
-Before that, the scripts' own trunk buffers drove signal nets, which were routed on M2 and M3 and
-timed with the signal wire, and the routed PCS clock pins came out up to 206 ps late (T25). Soft
-placement blockages over the channels between partitions keep the configuration decoder out of the
-channels' right ends, where the global route had overflowed on 291 to 399 edges. With both changes
-the global route has no overflow and reads -34.6 ps of setup after its repair (T28). The core
-clock's insertion stays over the target: the top's flops are delayed to the partitions' flops, which
-are clocked 308 ps after the partitions' clock pins, and those pins lie up to 630 um from the port.
-
-The top was routed again on that global route (T28): three passes in 1 hour 20 minutes on thirteen
-threads left 3,798 markers (T25: 5,683 in 2 hours 8 minutes), most of them at the notch's lower left
-corner, where the PCS edge registers stand beside their pins. The routed database is not repaired (a
-repair of a routed database made the partition's route start over), and reads -133.4 ps of setup,
--87.5 ps of hold at FF and 504 slew misses in signoff (T25: -238.9 ps, -174.1 ps and 955). The GDS
-stream and its check pass. Its whole `signoff run` (T28, 3,568 s) passes lock, size, structure,
-design, equiv, crossings, placement, bench, coverage, grid, rtl, gatesim, parasitics, corners, macros,
-power, mutants, IR (1.48% on VDD), exceptions, constrained, sdc and goals. Electrical fails on 1,420
-ports that meet logic with no buffer (the partitions' feed-through ports, a miss that had no pending
-row until this run), and record on a pending row that the run itself cleared by recording its
-figures. Routing (3,696 violations), DRC (13 of 16 rules, many of the M6 width markers on the grid's
-M5 strap pitch), LVS (223 shorts, and the n-well item below), slack, clocks (PCS clock 1's port
-registers, clock slew) and levels (the partition's own run fails) stay open. The LVS well item is a
-fault of the command: 1,724 n-wells without a tap are the four partitions' 431 n-wells each, since the
-check sees the wells inside a hardened block but not its taps. It was tried again with signoff 1.6d
-with the same result, and the partition's own well check, which passed in P15, stands in.
-Flat through both levels the routed top reads -182.4 ps of setup and -62.5 ps of hold, and its core
-clock 688.6 ps of mean insertion with 206.5 ps of skew. The records "Top: the first detailed route,
-GDS and whole signoff run" (T25) and "Top: clock nets on the upper layers, and the channels kept
-free" (T26 to T30) have the figures.
-
-Trials with the core clock port in the column's middle channel (T17 to T19) cut the hold buffers to
-a third and cleared the hold miss, but the insertion stayed at 634 to 734 ps and the banks' offsets
-missed; the record "Top clock: the core clock port in the column's middle channel" explains why.
 
 ## Tools
 
@@ -178,10 +101,11 @@ It lints the RTL, runs the testbench of both levels through `signoff run --only 
 (with mutants and coverage at the top), takes the partition through global placement and chain
 stitching, holds that database and the flow settings to the floorplan and scan rules, holds the
 partition's supply grid and macros to theirs (each check also shown failing on its bad inputs), runs
-`signoff run --early` on the placed partition and the synthesized top, the four-state reset check and
-the reference model's tests. On a clean clone with an empty home folder it took 14 minutes 27
-seconds on the 15-core build machine at this landing, while the top's detailed route ran beside it,
-most of it in the bench with mutants beside the partition's global placement.
+`signoff run --early` on the placed partition and the synthesized top, the check that the crossing
+exceptions leave the synchronizers' scan inputs timed (`make sync-scan`, and `sync-scan-bad` on the
+earlier whole-cell form), the four-state reset check and the reference model's tests. On a clean
+clone of commit 771e308 with an empty home folder it took 11 minutes 49 seconds on the 15-core build
+machine, while a partition's detailed route ran beside it.
 
 | Command | What it does |
 |---|---|
@@ -204,6 +128,7 @@ most of it in the bench with mutants beside the partition's global placement.
 | `make slvt-port slvt-top` | SLVT share of cells on a level's final database |
 | `make hold-buffers-port hold-buffers-top` | hold-buffer area share on a level's final database |
 | `make grid` | supply connectivity and macro legality (`grid-bad`) |
+| `make sync-scan` | the SDC files on a small netlist: synchronizer scan inputs timed, crossings excepted (`sync-scan-bad`) |
 | `make check-floorplan` | floorplan and scan rules on the placed partition, and on bad inputs |
 
 Build results go to `build/`, which may be a link to a cache folder.
