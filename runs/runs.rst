@@ -1053,3 +1053,63 @@ where the stage reached has none yet. The records named in the last column give 
      - 6
      - 7,805.9
      - same run: whole signoff run with --record (2,728 s on eight jobs), SIGNOFF FAIL, 21 passed, gatesim 24 of 24 with the assertion that waits for a reset; failed routing (7 of 10 items on the 6 markers), LVS (1 short, the n-well item) and the gatesim pending row; open DRC (M4.W.3, 158; M4.S.1, 2 at the marker), slack (40 setup endpoints; hold -24.9 ps at TT, -16.5 ps at SS), clocks (pcs_clk0 port skew 154.3 ps, clock slew 154.9 ps), electrical (738 slew misses), levels; hold buffers 2.34%, SLVT 1.45%, scan passes on 44 chains; flat timing -91.0 ps setup (591 endpoints), hold -59.7 ps at slow and -63.6 ps at fast; core_clk insertion 635.8 ps mean, 788.9 ps latest, skew 163.1 ps; same record
+   * - P44
+     - llr_port
+     - global route
+     - -177.2
+     - -6,563.3
+     - -58.2
+     - 23
+     -
+     -
+     - rebuild on a new machine of the RTL and flow of f63a38b (the landed state), to the global route only: tree stage 0.5 / 0.0 / 4.7 ps with 9,195 hold buffers; repair began at -418.7 ps; worst u_replay_fifo.read_ptr_q[0] into st_wr_addr[1]; the replay FIFO's clocks 24.1 ps later on average and up to 97.2 ps later on the global route than on the tree stage's estimate (other flops 11.3 and 62.1 ps); record "Partition: four RTL faults mended, the crossing exceptions narrowed, and the gated FIFO clocks on the global route"
+   * - P45
+     - llr_port
+     - global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - trial on P44's placement: each clock net over 60 um with only buffer loads cut into groups with a BUFx4 each (74 buffers); 10,389 hold buffers at the tree stage; repair began at -191.7 ps; FIFO entries' latest clocks 489.8 to 533.9 ps on the global route against 397.8 to 425.1 ps estimated; final figures not read; not kept; same record
+   * - P46
+     - llr_port
+     - detailed route, stopped
+     - -22.5
+     - -1,086.4
+     - -36.0
+     - 298
+     - 7,435
+     -
+     - the mended RTL (c1d7558), flow of the same commit; core 127.278 um; placement -2.2 / -15.6 / -0.4 ps, tree -2.2 / -5.3 / 2.8 ps with 9,026 hold buffers; figures of the global route; overflow on M2 and M4 at x = 100 to 128, y = 90 to 128 um; detailed route 37,347, 13,966, 13,087, 8,320, 7,666 and 7,435 markers in six passes, stopped; same record
+   * - P47
+     - llr_port
+     - global route
+     -
+     -
+     -
+     - 1,925
+     -
+     -
+     - trial: target density 0.65; placement -3.7 / -41.9 / -1.0 ps, tree -0.1 / -0.2 / 5.7 ps with 9,401 hold buffers; repair began at -33.5 ps; overflow in the same region; not kept; same record
+   * - P48
+     - llr_port
+     - global route
+     -
+     -
+     -
+     - 2,859
+     -
+     -
+     - trial: upper corner blockage 20 by 38 um laid row by row between the tap cells; placement -3.8 / -18.7 / -1.8 ps; overflow moved round the bitmap macro (x = 70 to 90 um); not kept; same record
+   * - P49
+     - llr_port
+     - global route
+     - -23.0
+     - -1,025.3
+     - -58.2
+     - 1,409
+     -
+     -
+     - trial: upper corner blockage 14 by 38 um; placement -3.1 / -21.5 / -0.4 ps, tree -0.6 / -1.8 / 7.2 ps with 7,341 hold buffers; repair began at -43.7 ps; overflow round the bitmap macro; not kept; same record
