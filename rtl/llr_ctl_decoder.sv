@@ -154,13 +154,9 @@ module llr_ctl_decoder
 
   assign cnt_nack_stale = (5'(range_stale[0]) + 5'(range_stale[1])) + (5'(range_stale[2]) + 5'(range_stale[3]));
 
-  // Hand the outstanding numbers to the scheduler one a cycle, in the order of the word. When nothing
-  // waits, the first named number goes in the cycle in which the word is decoded, unjudged, as the
-  // scheduler checks it against the window itself, and the other outstanding numbers follow from the
-  // mask. A word that comes while numbers wait is kept whole in the waiting slot, and moves on once the
-  // mask of the word being handed is empty. A word that finds the waiting slot taken has its numbers
-  // dropped, as if the replay queue were full. A word without outstanding numbers takes no slot. A
-  // replay timeout goes ahead of waiting numbers and behind a new word's first.
+  // hand over the outstanding numbers one a cycle
+  // A word's first number leaves unjudged in its decode cycle, because the scheduler checks it against
+  // the window itself. A word that finds the waiting slot taken loses its numbers, as at a full queue.
   assign hand_busy = hand_valid_q || (hand_mask_q != 16'd0);
   assign wait_busy = (wait_mask_q != 16'd0);
   assign wait_move = wait_busy && (hand_mask_q == 16'd0);
