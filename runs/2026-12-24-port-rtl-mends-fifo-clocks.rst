@@ -5,7 +5,7 @@ The build folder of the earlier runs was lost with the machine, so both levels a
 checkout. Four RTL faults were mended with a failing bench test each, the crossing exceptions now
 end at the synchronizers' D pins, and the hold-buffer check no longer judges a level whose hold is
 open. This record follows a rebuild of the partition on the earlier RTL (P44), a trial on its
-replay FIFO's gated clocks (P45), and the partition laid out on the mended RTL (P46, P47). Every
+replay FIFO's gated clocks (P45), and the partition laid out on the mended RTL (P46 to P50). Every
 figure rests on the SRAMs' typical-only views: estimates.
 
 RTL faults and their tests
@@ -162,8 +162,16 @@ the tracks against 40.0%).
 What moved is the configuration request. Its 64 data registers now load from the ``sw_tx`` pins on
 the left edge instead of the skid buffer's output, and timing-driven placement put them beside the
 ``cfg_*`` pins at the upper right (centre at y = 123.9 um, against 85.3 um on the earlier RTL), inside
-the region that overflows. P50 registers the command beside the ``sw_tx`` pins first, one cycle more
-of a response time that the specification bounds at 64 cycles.
+the region that overflows.
+
+P50 registered the command beside the ``sw_tx`` pins before the decoder port, one cycle more of a
+response time that the specification bounds at 64 cycles (the top's bench passed 19 of 19 items, the
+partition's 16 of 16, coverage and mutants passed). The request registers stayed at the upper right
+(y = 123.9 um), so their input path did not place them there. The global route overflowed 99 edges in
+the same region (M2 64, M4 35) and read -19.8 / -1,161.0 / -47.2 ps after its repair. The detailed
+route fell from 34,486 markers to 11,468, 10,560, 5,697 and 4,776 in five passes, far behind P40,
+and was stopped. The RTL change is not kept. The drop from 298 to 99 edges is within what the
+placements above spread over, so it does not show that the command path caused the overflow.
 
 Not run, and left open
 ----------------------

@@ -1113,3 +1113,13 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      - trial: upper corner blockage 14 by 38 um; placement -3.1 / -21.5 / -0.4 ps, tree -0.6 / -1.8 / 7.2 ps with 7,341 hold buffers; repair began at -43.7 ps; overflow round the bitmap macro; not kept; same record
+   * - P50
+     - llr_port
+     - detailed route, stopped
+     - -19.8
+     - -1,161.0
+     - -47.2
+     - 99
+     - 4,776
+     -
+     - trial on the mended RTL with the configuration command registered beside the sw_tx pins before the decoder port (one cycle more; top bench 19 of 19, partition bench 16 of 16, coverage and mutants pass); placement -4.5 / -28.2 / -2.5 ps, tree -1.0 / -1.4 / 4.7 ps with 9,572 hold buffers; figures of the global route; the request registers stayed at the upper right (y = 123.9 um); overflow on M2 (64) and M4 (35) in the same region; detailed route 34,486, 11,468, 10,560, 5,697 and 4,776 markers in five passes, stopped; RTL not kept; record "Partition: four RTL faults mended, the crossing exceptions narrowed, and the gated FIFO clocks on the global route"

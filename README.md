@@ -27,8 +27,10 @@ are timed, and the hold-buffer check no longer judges a level whose hold is open
 The partition on the mended RTL (P46) overflowed its global route in 298 edges at the right edge's
 upper part, between the bitmap macro and the `mac_rx` pins, and its detailed route was stopped at
 7,435 markers after six passes. A lower placement density and larger corner blockages made the
-overflow worse (P47 to P49). The configuration request registers, which now load from the `sw_tx`
-pins, were placed in that corner, and registering the command beside the pins is the next trial.
+overflow worse (P47 to P49). Registering the configuration command beside the `sw_tx` pins (P50)
+left 99 overflowing edges and a detailed route that stood at 4,776 markers after five passes, so it
+was stopped and the change was not kept. Why the mended RTL overflows where P40 did not is not known
+yet.
 The record "Partition: four RTL faults mended, the crossing exceptions narrowed, and the gated FIFO
 clocks on the global route" has the runs, and `signoff/pending` lists every miss.
 
