@@ -106,8 +106,8 @@ partition's supply grid and macros to theirs (each check also shown failing on i
 `signoff run --early` on the placed partition and the synthesized top, the check that the crossing
 exceptions leave the synchronizers' scan inputs timed (`make sync-scan`, and `sync-scan-bad` on the
 earlier whole-cell form), the four-state reset check and the reference model's tests. On a clean
-clone of commit 771e308 with an empty home folder it took 11 minutes 49 seconds on the 15-core build
-machine, while a partition's detailed route ran beside it.
+clone of commit 0f12018 with an empty home folder it took 11 minutes 22 seconds on the 15-core build
+machine, with no other run beside it.
 
 | Command | What it does |
 |---|---|
