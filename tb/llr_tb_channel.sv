@@ -109,8 +109,6 @@ module llr_tb_channel
   int          init_drops;
   int          init_ack_drops;
   logic [11:0] init_delivered [$];
-  logic        far_newest_valid;
-  logic [11:0] far_newest;
   logic [11:0] far_history_seq [$];
   realtime     far_history_time [$];
   logic [11:0] far_arrival_seq [$];
@@ -239,8 +237,6 @@ module llr_tb_channel
     inject_seen = 1'b0;
     frame_inject_seen = 1'b0;
     newest_good = '0;
-    far_newest_valid = 1'b0;
-    far_newest = '0;
     inject_done = 1'b0;
     inject_time_ps = '0;
     out_is_inject = 1'b0;
@@ -414,11 +410,7 @@ module llr_tb_channel
   task automatic restart_sequence();
     expected_seq = '0;
     newest_good = ack_base;
-    far_newest_valid = 1'b0;
-    far_arrival_seq.delete();
-    far_arrival_cycle.delete();
-    far_history_seq.delete();
-    far_history_time.delete();
+    far_end_clear();
     sent.delete();
     tx_open = 1'b0;
     tx_stalled = 1'b0;
@@ -484,18 +476,10 @@ module llr_tb_channel
       expect_abort = 1'b1;
     end else begin
       if (seq_restart) restart_sequence();
-      if (!ctrl.far_acks) begin
-        far_newest_valid = 1'b0;
-        far_arrival_seq.delete();
-        far_arrival_cycle.delete();
-        far_history_seq.delete();
-        far_history_time.delete();
-      end
+      if (!ctrl.far_acks) far_end_clear();
       while (far_arrival_cycle.size() != 0 && far_arrival_cycle[0] + int'(ctrl.far_delay) <= int'(core_cycle)) begin
-        far_newest_valid = 1'b1;
-        far_newest = far_arrival_seq.pop_front();
+        far_history_seq.push_back(far_arrival_seq.pop_front());
         void'(far_arrival_cycle.pop_front());
-        far_history_seq.push_back(far_newest);
         far_history_time.push_back($realtime);
       end
       // keep the far end's last few ns of arrivals
@@ -990,7 +974,7 @@ module llr_tb_channel
 
     // answer as a far end with ACK_INTERVAL 1, an ACK of the newest frame received each cycle, the frames
     // reaching the far end far_delay core cycles after they leave the line
-    if (ctrl.far_acks && far_newest_valid && pcs_reset_pin_n && core_reset_pin_n) begin
+    if (ctrl.far_acks && far_history_seq.size() != 0 && pcs_reset_pin_n && core_reset_pin_n) begin
       word_queue.push_back(make_ack(far_number()));
       inject_queue.push_back(1'b0);
     end
@@ -1015,10 +999,18 @@ module llr_tb_channel
     end
   end
 
-  // take the newest frame that had reached the far end far_lead_ps before now
+  // forget the far end's frames
+  task automatic far_end_clear();
+    far_arrival_seq.delete();
+    far_arrival_cycle.delete();
+    far_history_seq.delete();
+    far_history_time.delete();
+  endtask
+
+  // take the newest frame that had reached the far end far_lead_ps before now, or the oldest one kept
   function automatic logic [11:0] far_number();
     logic [11:0] number;
-    number = far_newest;
+    number = '0;
     for (int i = far_history_time.size() - 1; i >= 0; i--) begin
       number = far_history_seq[i];
       if (far_history_time[i] <= $realtime - real'(ctrl.far_lead_ps) / 1000.0) break;
