@@ -126,6 +126,13 @@ The flow does not stop on overflow, and the detailed route began. It fell from 3
 13,966, 13,087, 8,320, 7,666 and 7,435 in six passes (P40: 29,156, 5,682, 4,698, 597), so it was
 stopped.
 
+.. figure:: llr_port_p46_place.png
+   :width: 400
+
+   P46's cells after the global route's repair, drawn by ``flow/top/image.tcl`` from its database
+   and reduced to 16 colours with ImageMagick's ``convert``. The right third, beside the ``mac_rx``
+   and store pins, is packed solid. The dark corners at the right edge are the placement blockages.
+
 Three placements against that overflow (P47 to P49, not kept)
 -------------------------------------------------------------
 
