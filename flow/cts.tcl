@@ -157,7 +157,7 @@ level_constraints
 unset_dont_touch [get_nets scan_en]
 clock_schedule_estimate
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+level_repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 puts "cts: timing repaired"

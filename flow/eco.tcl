@@ -84,7 +84,7 @@ if {$setup_before < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$eco_hold_repair} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  level_repair_hold $eco_hold_margin
 }
 
 # Legalize the new and resized cells

@@ -57,3 +57,11 @@ proc level_figures {stage} {
   close $figures
   puts "$stage: [string map {\n {, }} [string trim [read [open $build/$stage.txt]]]]"
 }
+
+# Repair hold with the hold buffers, and bar them again for every other repair
+proc level_repair_hold {margin} {
+  set cells [get_lib_cells [lmap cell $::hold_buffer_cells {string cat */ $cell}]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}

@@ -20,6 +20,14 @@ set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
 set cts_setup_margin 0
 set cts_hold_margin 10
 
+# Hold buffers
+# Hold repair inserts the kit's hold buffers, which the other repairs may not use, because they drive
+# weakly. HB4xp67 gives 33.8 ps at FF for 0.102 um2, against 12.8 ps and 0.073 um2 for BUFx2. On the
+# same placement the MAC receive inputs took 1.3 hold buffers each in place of 4.2, the partition 5,900
+# in place of 9,026, and the global route's 298 overflowing edges beside those pins went to none (runs
+# P46 and P54).
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # The repair on the routed database keeps 10 ps of setup in hand, because the nets that it changes are
 # timed on placement estimates until their new routes are extracted. Its hold margin is 5 ps: on the
 # same extraction the flow's fast corner read within 2 ps of signoff's (run P16), and at the 10 ps of
