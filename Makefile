@@ -94,14 +94,14 @@ ci-early-top:
 SIGNOFF_JOBS ?= 8
 signoff: signoff-port signoff-top
 signoff-port: final-port gds-port abstract-port
-	signoff run signoff/llr_port.toml --out $(SIGNOFF_OUT)/llr_port -j $(SIGNOFF_JOBS)
 	status=0; \
+	  signoff run signoff/llr_port.toml --out $(SIGNOFF_OUT)/llr_port -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) -k flat-timing clock-tree FLAT_LEVEL=port || status=1; \
 	  $(MAKE) -k scan-port hold-buffers-port slvt-port || status=1; \
 	  exit $$status
 signoff-top: final-top gds-top abstract-top
-	signoff run signoff/llr_top.toml --out $(SIGNOFF_OUT)/llr_top -j $(SIGNOFF_JOBS)
 	status=0; \
+	  signoff run signoff/llr_top.toml --out $(SIGNOFF_OUT)/llr_top -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) -k flat-timing clock-tree FLAT_LEVEL=top || status=1; \
 	  $(MAKE) -k scan-top hold-buffers-top slvt-top xcheck-netlist || status=1; \
 	  exit $$status

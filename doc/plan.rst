@@ -569,6 +569,13 @@ marked as a clock net, and the clock nets above the leaves are routed on M5 to M
 M4 and M5 in the partition. The tree stage times them with M5's resistance, so that routes on M2 and
 M3 would arrive later than planned.
 
+With the trees in place, setup is repaired and then hold at both corners, with 10 ps to spare. Hold
+repair inserts the kit's hold buffers (``HB1xp67`` to ``HB4xp67``, regular threshold voltage), which no
+other repair may use because they drive weakly. ``HB4xp67`` gives about 2.6 times the delay of a
+``BUFx2`` for 1.4 times its area, so a hold path takes fewer cells and nets. Port inputs need the most,
+because a minimum input delay of 0 counts from the mean clock arrival, and registers beside the pins
+are often clocked later than the mean.
+
 Floorplan
 ---------
 

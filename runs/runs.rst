@@ -1123,3 +1123,63 @@ where the stage reached has none yet. The records named in the last column give 
      - 4,776
      -
      - trial on the mended RTL with the configuration command registered beside the sw_tx pins before the decoder port (one cycle more; top bench 19 of 19, partition bench 16 of 16, coverage and mutants pass); placement -4.5 / -28.2 / -2.5 ps, tree -1.0 / -1.4 / 4.7 ps with 9,572 hold buffers; figures of the global route; the request registers stayed at the upper right (y = 123.9 um); overflow on M2 (64) and M4 (35) in the same region; detailed route 34,486, 11,468, 10,560, 5,697 and 4,776 markers in five passes, stopped; RTL not kept; record "Partition: four RTL faults mended, the crossing exceptions narrowed, and the gated FIFO clocks on the global route"
+   * - P51
+     - llr_port
+     - global route
+     -
+     -
+     -
+     - 465
+     -
+     -
+     - trial: the ``cfg_*`` pins moved to the left part of the upper edge (3% to 34%), the test pins to 37% to 43%; placement -3.2 / -21.5 / -1.6 ps, tree -0.3 / -0.3 / -8.9 ps with 9,885 hold buffers; overflow on M2 (275) and M4 (168), all at x = 110 to 128 um beside the ``mac_rx_*`` pins; not kept; record "Partition: hold buffers crowd the MAC receive pins, and the kit's hold cells relieve them"
+   * - P52
+     - llr_port
+     - global route
+     -
+     -
+     -
+     - 164
+     -
+     -
+     - trial: the ``cfg_*`` pins at 47% to 75% of the upper edge; placement -3.4 / -20.8 / -0.4 ps, tree -0.1 / -0.1 / -0.3 ps with 9,944 hold buffers; overflow at x = 120 to 128 um beside the ``mac_rx_*`` pins; timing figures not read; not kept; same record
+   * - P53
+     - llr_port
+     - clock tree, failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - trial: P51's pins and a target density of 0.75; placement -4.0 / -9.7 / -0.2 ps; legalization after the tree stage's hold repair failed on replay FIFO entry registers (DPL-0036); not kept; same record
+   * - P54
+     - llr_port
+     - signoff
+     - -20.9
+     - -349.2
+     - -27.9
+     - 0
+     - 1
+     - 9,983.8
+     - the mended RTL (synthesis identical to c1d7558's) and the flow of e1690f6: P46's placement, the tree stage's hold repair with the kit's hold buffers (5,900 ``HB4xp67``; tree -2.9 / -13.6 / 8.6 ps), global route -21.8 / -996.5 / -15.8 ps with no overflow, detailed route 27,634, 5,352, 4,034, 505, 173 and 81 markers in the first six passes and 1 after 30 (49 min); figures of signoff's whole run, SIGNOFF FAIL with 21 checks passed: setup 76 endpoints at SS, hold -24.0 ps at TT and -25.0 ps at FF, 356 slew misses at SS, the bitmap's read clock 27.5 ps off its plan, rtl and mutants fail (see the pending list); record "Partition: hold buffers crowd the MAC receive pins, and the kit's hold cells relieve them"
+   * - P55
+     - llr_port
+     - global route
+     - -18.9
+     - -949.1
+     - -9.4
+     - 0
+     -
+     -
+     - trial on P52's placement with the kit's hold buffers in the tree stage's repair: 5,788 ``HB4xp67``, tree -0.2 / -0.4 / 8.8 ps; not kept, because P54 needs no pin change; same record
+   * - P56
+     - llr_port
+     - placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - trial: P55 with the ``mac_rx_*`` pins over 1% to 40% of the right edge; stopped before the tree once P54 and P55 had no overflow; same record
