@@ -82,7 +82,7 @@
       "+test=smoke +then=ack_fast",
       "+test=workload",
       "+test=config +then=cfg_held",
-      "+test=reset_core",
+      "+test=reset_core +then=ctl_stream",
       "+test=reset_pcs",
       "+test=dr_loss",
       "+test=dr_ctl +then=ctl_burst",

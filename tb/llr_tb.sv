@@ -444,10 +444,14 @@ module llr_tb;
 
   // words at the pcs_ctl_tx pins, and the first INIT after each core reset
   int core_release_cycle;
+  longint core_fall_ps;
   int tx_words [4];
   int tx_word_cycle [4];
   int first_init_cycle [4];
-  initial core_release_cycle = 0;
+  initial begin
+    core_release_cycle = 0;
+    core_fall_ps = 0;
+  end
   for (genvar n = 0; n < 4; n++) begin : word_monitor
     initial begin
       tx_words[n] = 0;
@@ -1018,9 +1022,12 @@ module llr_tb;
   endtask
 
   // reset pins
-  task automatic core_reset(input int length, input logic [7:0] access_target, input logic [7:0] access_address);
+  task automatic core_reset(input int length, input logic [7:0] access_target, input logic [7:0] access_address,
+                            input real skew_ns = 0.0);
     @(negedge core_clk);
+    if (skew_ns > 0.0) #(skew_ns);
     core_rst_n = 1'b0;
+    core_fall_ps = now_ps();
 
     // deliveries up to edge 2 still count before the reset
     cycles(RESET_ENTRY_EDGE);
@@ -1665,10 +1672,10 @@ module llr_tb;
   endtask
 
   // core reset in mid-traffic with a read waiting on every port
-  task automatic core_reset_with_access(input int length);
+  task automatic core_reset_with_access(input int length, input real skew_ns = 0.0);
     logic [7:0]  status [4];
     logic [31:0] value [4];
-    core_reset(length, 8'h00, REG_GAP_TIMEOUT);
+    core_reset(length, 8'h00, REG_GAP_TIMEOUT, skew_ns);
     for (int n = 0; n < 4; n++) begin
       @(negedge core_clk);
       source_ctrl[n].enable = 1'b0;
@@ -1764,6 +1771,22 @@ module llr_tb;
   longint core_edge_ps;
   initial core_edge_ps = 0;
   always @(posedge core_clk) core_edge_ps = now_ps();
+
+  // The PCS side of each outbound crossing follows a core reset through a synchronizer of its own, and the
+  // top's PCS stage adds a register, so pcs_ctl_tx is idle from PCS edge 4 after the core pin falls. An edge
+  // at the very time of the fall is not counted.
+  localparam int CORE_RESET_WORD_EDGE = RESET_ENTRY_EDGE + 1;
+  int     core_reset_pcs_edges [4];
+  for (genvar n = 0; n < 4; n++) begin : core_reset_word_check
+    initial core_reset_pcs_edges[n] = 0;
+    always @(posedge pcs_clk[n]) begin
+      if (core_rst_n) core_reset_pcs_edges[n] <= 0;
+      else if (now_ps() > core_fall_ps) core_reset_pcs_edges[n] <= core_reset_pcs_edges[n] + 1;
+      if (!core_rst_n && core_reset_pcs_edges[n] >= CORE_RESET_WORD_EDGE && pcs_ctl_tx_valid[n] === 1'b1) begin
+        fail($sformatf("port %0d: pcs_ctl_tx_valid high %0d PCS edges into a core reset", n, core_reset_pcs_edges[n]));
+      end
+    end
+  end
 
   // A failing word sampled shortly before a PCS reset, its lead growing by SWEEP_STEP_PS a round. The word
   // leaves the crossing in the cycle that begins 3 or 4 core edges after the first core edge past its
@@ -3137,6 +3160,129 @@ module llr_tb;
     for (int n = 0; n < 4; n++) set_timing(n, 16'd600, 16'd1500, 8'd32);
   endtask
 
+  // PCS edge of each word at the pcs_ctl_tx pins since the core reset
+  logic pin_record;
+  int   pin_edges [4];
+  int   pin_word_edge [4][$];
+  initial pin_record = 1'b0;
+  for (genvar n = 0; n < 4; n++) begin : pin_history
+    initial pin_edges[n] = 0;
+    always @(posedge pcs_clk[n]) begin
+      if (!core_rst_n || !pin_record) pin_word_edge[n].delete();
+      else if (pcs_ctl_tx_valid[n] === 1'b1) pin_word_edge[n].push_back(pin_edges[n]);
+      pin_edges[n]++;
+    end
+  end
+
+  // wait until a port's pcs_ctl_tx pins have been idle for a number of PCS edges
+  task automatic wait_pin_quiet(input int n, input int quiet);
+    int waited;
+    waited = 0;
+    while (waited < 5000 && (pin_word_edge[n].size() == 0 || pin_edges[n] - pin_word_edge[n][$] < quiet)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 5000) fail($sformatf("port %0d: pcs_ctl_tx never idle for %0d PCS cycles", n, quiet));
+  endtask
+
+  // An ACK_INTERVAL of 0 makes an ACK word every core cycle, faster than the PCS takes them, so once the
+  // first word of such a stream is at the pin, a word follows on every PCS cycle. Each round starts a
+  // stream after single words 64 cycles apart have brought the crossing's pointers, counted in words
+  // since the core reset, to a position not yet tried, until every one of the 16 has started a stream.
+  localparam int STREAM_POSITIONS = 16;
+  localparam int STREAM_SINGLE_INTERVAL = 64;
+  localparam int STREAM_WORDS = 24;
+  task automatic stream_port(input int n);
+    logic [STREAM_POSITIONS-1:0] covered;
+    int tries;
+    covered = '0;
+    tries = 0;
+    reg_write(n, 8'(n), REG_ACK_INTERVAL, STREAM_SINGLE_INTERVAL);
+    wait_pin_quiet(n, 20);
+    while (covered != '1 && tries < 8 * STREAM_POSITIONS && error_count() == 0) begin
+      int seen;
+      int first;
+      int position;
+      int waited;
+
+      // wait for the next single word and take its position
+      seen = pin_word_edge[n].size();
+      waited = 0;
+      while (pin_word_edge[n].size() == seen && waited < 2 * STREAM_SINGLE_INTERVAL) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (pin_word_edge[n].size() == seen) begin
+        fail($sformatf("port %0d: no ACK word for %0d cycles with ACK_INTERVAL %0d", n, waited, STREAM_SINGLE_INTERVAL));
+        break;
+      end
+      tries++;
+      first = pin_word_edge[n].size();
+      position = first % STREAM_POSITIONS;
+      if (covered[position]) continue;
+
+      // start the stream at the next tick, and take its words
+      reg_write(n, 8'(n), REG_ACK_INTERVAL, 32'd0);
+      waited = 0;
+      while (pin_word_edge[n].size() < first + STREAM_WORDS && waited < 500) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      reg_write(n, 8'(n), REG_ACK_INTERVAL, STREAM_SINGLE_INTERVAL);
+      if (pin_word_edge[n].size() < first + STREAM_WORDS) begin
+        fail($sformatf("port %0d: %0d words at the pin in %0d cycles with ACK_INTERVAL 0", n, pin_word_edge[n].size() - first, waited));
+        break;
+      end
+
+      // the stream must start at the tick after the single word, and then leave without a gap
+      if (pin_word_edge[n][first] - pin_word_edge[n][first - 1] < STREAM_SINGLE_INTERVAL / 2) begin
+        fail($sformatf("port %0d: stream started %0d PCS cycles after the single word at position %0d", n,
+                       pin_word_edge[n][first] - pin_word_edge[n][first - 1], position));
+      end
+      for (int k = first + 1; k < first + STREAM_WORDS; k++) begin
+        if (pin_word_edge[n][k] != pin_word_edge[n][k - 1] + 1) begin
+          fail($sformatf("port %0d: ACK stream from crossing position %0d idle for %0d PCS cycles after its word %0d",
+                         n, position, pin_word_edge[n][k] - pin_word_edge[n][k - 1] - 1, k - first));
+          break;
+        end
+      end
+      covered[position] = 1'b1;
+      wait_pin_quiet(n, 20);
+    end
+    progress($sformatf("port %0d: ACK streams from %0d of %0d crossing positions in %0d rounds", n,
+                       $countones(covered), STREAM_POSITIONS, tries));
+    if (covered != '1 && error_count() == 0) fail($sformatf("port %0d: ACK streams started at only %0d crossing positions", n, $countones(covered)));
+  endtask
+
+  // core reset while the outbound crossings are full, then ACK streams from every crossing position
+  task automatic test_ctl_stream();
+    int resets;
+    progress("ACK_INTERVAL 0 on every port, so that the outbound crossings are full, then a core reset");
+    for (int n = 0; n < 4; n++) set_timing(n, 16'd600, 16'd1500, 8'd0);
+    cycles(300);
+    for (int n = 0; n < 4; n++) begin
+      if (pcs_ctl_tx_valid[n] !== 1'b1) fail($sformatf("port %0d: no word at the pin with ACK_INTERVAL 0", n));
+    end
+
+    // The pin falls 5 ps off the grid of every clock, so that no PCS edge meets it.
+    resets = int'(closing_seen[0]) + 1;
+    @(negedge core_clk);
+    pin_record = 1'b1;
+    core_reset_with_access(24, 0.005);
+    recover_from_core_reset(16'd600, 16'd1500, resets);
+
+    progress("ACK streams started from every position of the crossing pointers");
+    fork
+      stream_port(0);
+      stream_port(1);
+      stream_port(2);
+      stream_port(3);
+    join
+    @(negedge core_clk);
+    pin_record = 1'b0;
+    for (int n = 0; n < 4; n++) set_timing(n, 16'd600, 16'd1500, 8'd32);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "smoke":      test_smoke();
@@ -3155,6 +3301,7 @@ module llr_tb;
       "replay_gap": test_replay_gap();
       "cfg_held":   test_cfg_held();
       "ack_fast":   test_ack_fast();
+      "ctl_stream": test_ctl_stream();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
