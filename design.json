@@ -113,7 +113,7 @@
       "+test=config +then=cfg_held",
       "+test=reset_core +then=ctl_stream",
       "+test=reset_pcs",
-      "+test=dr_loss",
+      "+test=dr_loss +then=nack_window",
       "+test=dr_ctl +then=ctl_burst",
       "+test=dr_init",
       "+test=dr_ring",

@@ -3283,6 +3283,155 @@ module llr_tb;
     for (int n = 0; n < 4; n++) set_timing(n, 16'd600, 16'd1500, 8'd32);
   endtask
 
+  // replays of one number seen on mac_tx since the list was cleared
+  function automatic int replays_of(input int n, input logic [11:0] seq);
+    int count;
+    count = 0;
+    foreach (replays_seen[n][i]) if (replays_seen[n][i] == int'(seq)) count++;
+    return count;
+  endfunction
+
+  // wait for one more replay of a number and return the cycle of its first beat
+  task automatic await_replay(input int n, input logic [11:0] seq, input int earlier, output int start);
+    int waited;
+    waited = 0;
+    while (replays_of(n, seq) == earlier && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    start = int'(core_cycle);
+    if (replays_of(n, seq) == earlier) fail($sformatf("port %0d: no replay of %0d within %0d cycles of its NACK", n, seq, waited));
+  endtask
+
+  // frames held outstanding: the port's own ACK words are dropped and the replay timer is off
+  task automatic hold_frames(input int n, input int count, output logic [11:0] first);
+    hold_acks(n, 1'b1);
+    reg_write(n, 8'(n), REG_REPLAY_TIMEOUT, 32'hFFFF);
+    cycles(100);
+    first = channel_stat[n].next_seq;
+    traffic(n, 1'b1, SIZE_SMALL, 0, count);
+    cycles(50);
+    wait_line_idle(n, 100);
+    replays_seen[n].delete();
+  endtask
+
+  task automatic release_frames(input int n);
+    reg_write(n, 8'(n), REG_REPLAY_TIMEOUT, 32'(replay_setting[n]));
+    hold_acks(n, 1'b0);
+  endtask
+
+  // Three replays 40 cycles apart, each NACKed again once its replay window has closed. The window opens
+  // at the first store read, at least 10 cycles before the replay's first beat on mac_tx, so a NACK sent
+  // WINDOW_MARGIN cycles after the window's length from that beat is judged after the window.
+  localparam int WINDOW_MARGIN = 16;
+  task automatic window_port(input int n);
+    logic [11:0] first;
+    logic [63:0] arrival;
+    int          start [3];
+    int          window;
+    int          restart;
+    hold_frames(n, 4, first);
+    window = 2 * int'(ack_setting[n]) + 64;
+    for (int k = 0; k < 3; k++) begin
+      inject(n, make_nack(first + 12'(k) - 12'd1, 1, '0), arrival);
+      await_replay(n, first + 12'(k), 0, start[k]);
+      cycles(40);
+    end
+    for (int k = 0; k < 3; k++) begin
+      while (int'(core_cycle) < start[k] + window + WINDOW_MARGIN) @(posedge core_clk);
+      inject(n, make_nack(first + 12'(k) - 12'd1, 1, '0), arrival);
+      await_replay(n, first + 12'(k), 1, restart);
+    end
+    cycles(100);
+    if (replays_seen[n].size() != 6) fail($sformatf("port %0d: %0d replays of three frames each NACKed twice, a window apart", n, replays_seen[n].size()));
+    progress($sformatf("port %0d: three frames replayed again after their %0d-cycle windows", n, window));
+    release_frames(n);
+  endtask
+
+  // Two NACK words on consecutive PCS cycles, four outstanding numbers each. The second word waits whole
+  // while the first is handed over, and all eight numbers fit the replay queue.
+  task automatic waiting_word_port(input int n);
+    logic [11:0] first;
+    logic [63:0] words [$];
+    logic [11:0] replayed [$];
+    hold_frames(n, 8, first);
+    words.push_back(make_nack(first - 12'd1, 1, {33'd0, {9'd0, 2'd3}}));
+    words.push_back(make_nack(first - 12'd1, 1, {33'd0, {9'd4, 2'd3}}));
+    queue_words(n, words);
+    cycles(400);
+    foreach (replays_seen[n][i]) replayed.push_back(12'(replays_seen[n][i]) - first);
+    replayed.sort();
+    if (replayed.size() != 8) begin
+      fail($sformatf("port %0d: %0d replays after two NACK words of four numbers each on consecutive PCS cycles", n, replayed.size()));
+    end else begin
+      foreach (replayed[i]) if (replayed[i] != 12'(i)) fail($sformatf("port %0d: replay of %0d past %0d not expected", n, replayed[i], first));
+    end
+    progress($sformatf("port %0d: %0d replays after two back-to-back NACK words", n, replayed.size()));
+    release_frames(n);
+  endtask
+
+  // The replay timer runs far faster than the replay window lasts (2 x 255 + 64 cycles). Every expiry
+  // queues the oldest frame, and the window of its last replay must not hold it back.
+  localparam int TIMER_PERIOD = 150;
+  localparam int TIMER_CYCLES = 1500;
+  task automatic timer_port(input int n);
+    logic [11:0] first;
+    logic [31:0] expiries;
+    logic [31:0] down_limit;
+    int          replays;
+
+    // A new timer setting applies from the next start, so set it while nothing is outstanding.
+    reg_read(n, 8'(n), REG_DOWN_LIMIT, down_limit);
+    reg_write(n, 8'(n), REG_ACK_INTERVAL, 32'd255);
+    reg_write(n, 8'(n), REG_DOWN_LIMIT, 32'd255);
+    reg_write(n, 8'(n), REG_REPLAY_TIMEOUT, TIMER_PERIOD);
+    hold_acks(n, 1'b1);
+    cycles(100);
+    reg_write(n, 8'(n), REG_REPLAY_TIMEOUTS, '0);
+    first = channel_stat[n].next_seq;
+    replays_seen[n].delete();
+    traffic(n, 1'b1, SIZE_SMALL, 0, 1);
+    cycles(TIMER_CYCLES);
+
+    // an expiry just before the read may not have reached mac_tx yet
+    reg_read(n, 8'(n), REG_REPLAY_TIMEOUTS, expiries);
+    replays = replays_of(n, first);
+    progress($sformatf("port %0d: %0d replay timer expiries, %0d replays of the oldest frame", n, expiries, replays));
+    if (expiries < 32'(TIMER_CYCLES / TIMER_PERIOD - 2) || replays > int'(expiries) || replays < int'(expiries) - 1 ||
+        replays_seen[n].size() != replays) begin
+      fail($sformatf("port %0d: %0d replays of frame %0d for %0d replay timer expiries inside its replay window", n, replays, first, expiries));
+    end
+    reg_write(n, 8'(n), REG_DOWN_LIMIT, down_limit);
+    reg_write(n, 8'(n), REG_ACK_INTERVAL, 32'(ack_setting[n]));
+    release_frames(n);
+  endtask
+
+  // replay windows, the waiting NACK word and the replay timer
+  task automatic test_nack_window();
+    progress("frames NACKed again after their replay windows, on every port");
+    fork
+      window_port(0);
+      window_port(1);
+      window_port(2);
+      window_port(3);
+    join
+    progress("two NACK words on consecutive PCS cycles, on every port");
+    fork
+      waiting_word_port(0);
+      waiting_word_port(1);
+      waiting_word_port(2);
+      waiting_word_port(3);
+    join
+    progress("replay timer expiries inside the replay window of the oldest frame, on every port");
+    fork
+      timer_port(0);
+      timer_port(1);
+      timer_port(2);
+      timer_port(3);
+    join
+    drain(20000);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "smoke":      test_smoke();
@@ -3302,6 +3451,7 @@ module llr_tb;
       "cfg_held":   test_cfg_held();
       "ack_fast":   test_ack_fast();
       "ctl_stream": test_ctl_stream();
+      "nack_window": test_nack_window();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
