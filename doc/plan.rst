@@ -741,16 +741,22 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
        to back on every port, a port disabled and enabled again while a replay waits (numbering
        restarts at 0 and no replay leaves), and a write that clears ``CFG_ERRORS``. Then commands taken
        behind data frames that the MAC holds, each answered within 64 cycles
-   * - ``+test=reset_core``
-     - Core reset in mid-traffic, closing beats, an access in the first cycle after the reset
+   * - ``+test=reset_core +then=ctl_stream``
+     - Core reset in mid-traffic, closing beats, an access in the first cycle after the reset. Then a
+       core reset while every outbound crossing is full, and ACK streams (``ACK_INTERVAL`` 0) started
+       from each of the crossing's 16 pointer positions, each without an idle PCS cycle. In every run
+       ``pcsN_ctl_tx`` must be idle from PCS edge 4 after the core reset pin falls
    * - ``+test=reset_pcs``
      - Each PCS reset alone in mid-traffic with the crossing pointers away from zero, an access in the
        first cycle after it, and on every port 40 PCS resets at growing leads after a control word that
        fails its CRC, which ``CTL_CRC_ERRORS`` must count when the word leaves the crossing by core
        edge 2 after the pin falls, and must not count when it can leave at edge 3 at the earliest
-   * - ``+test=dr_loss``
+   * - ``+test=dr_loss +then=nack_window``
      - The five-loss case (one frame and a later run of 56 lost, twice, so that 15 gap timers run at
-       once) and a burst of 200 lost frames
+       once) and a burst of 200 lost frames. Then a frame NACKed again after its replay window has
+       closed, which must replay, two NACK words of four outstanding numbers on consecutive PCS cycles,
+       which must replay all eight, and a replay timeout inside a replay window, each expiry of which
+       must replay the oldest frame
    * - ``+test=dr_ctl +then=ctl_burst``
      - Every control word type, corrupted words from the vector file, the two-bit error 31 bits apart,
        and ten rounds of four nearby losses at ``ack_interval`` 0, each lost frame NACKed within 400
