@@ -1183,3 +1183,13 @@ where the stage reached has none yet. The records named in the last column give 
      -
      -
      - trial: P55 with the ``mac_rx_*`` pins over 1% to 40% of the right edge; stopped before the tree once P54 and P55 had no overflow; same record
+   * - T40
+     - llr_top
+     - signoff
+     - -60.5
+     - -309.4
+     - -74.1
+     - 0
+     - 5
+     - 7,836.1
+     - the top on P54 with the flow of e1690f6 (the tree stage's hold repair on the kit's hold buffers at this level too); tree -14.1 / -51.4 / -16.6 ps, global route -39.9 / -375.7 / -49.3 ps with no overflow, detailed route 20,028 to 5 markers in 8 passes (51 min); figures of signoff's whole run, SIGNOFF FAIL with 22 checks passed (lvs on the n-well 'tool:' row and a stale row, record on hold); flat across both levels -82.3 / -20.5 ps at slow, -54.8 ps hold at fast; record "Top: laid out and signed off on the partition with the kit's hold cells"

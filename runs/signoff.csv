@@ -1,19 +1,19 @@
 name,figure,value
 llr_port,bench_nack_to_mac_cycles,14
 llr_port,bench_port_beats_pct,100
-llr_port,cell_area_um2,9728.68
-llr_port,core_area_um2,15891.9
-llr_port,die_area_um2,16441.1
-llr_port,excepted_endpoints,868
+llr_port,cell_area_um2,9983.83
+llr_port,core_area_um2,16220.3
+llr_port,die_area_um2,16775.2
+llr_port,excepted_endpoints,708
 llr_port,exceptions,23
-llr_port,hold_slack_ns,-0.062574
+llr_port,hold_slack_ns,-0.027858
 llr_port,max_delays_ns,1
 llr_port,period_ns,1
-llr_port,power_mw,40.4898
-llr_port,setup_slack_ns,-0.057158
-llr_port,synth_cells,52075
-llr_port,timed_endpoints,56944
-llr_port,wire_length_um,431738
+llr_port,power_mw,40.283
+llr_port,setup_slack_ns,-0.020934
+llr_port,synth_cells,53196
+llr_port,timed_endpoints,57488
+llr_port,wire_length_um,419289
 llr_top,bench_nack_to_mac_cycles,14
 llr_top,bench_port_beats_pct,100
 llr_top,cell_area_um2,7805.85
@@ -21,11 +21,11 @@ llr_top,core_area_um2,298310
 llr_top,die_area_um2,300808
 llr_top,excepted_endpoints,26
 llr_top,exceptions,9
-llr_top,hold_slack_ns,-0.051534
+llr_top,hold_slack_ns,-0.074083
 llr_top,max_delays_ns,1
 llr_top,period_ns,1
 llr_top,power_mw,349.14
-llr_top,setup_slack_ns,-0.067868
+llr_top,setup_slack_ns,-0.060452
 llr_top,synth_cells,28047
 llr_top,timed_endpoints,57275
 llr_top,wire_length_um,2.1718e+06

@@ -8,7 +8,7 @@ delivered once, and gaps are NACKed again when their timers expire. The block is
 1.0 GHz as one top level, `llr_top`, which places one hardened partition, `llr_port`, four times,
 with 28 SRAM macros in all.
 
-![Routed top level](runs/llr_top_final.png)
+![Routed top level](runs/llr_top_t40.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan and clocking, the interface
 (ports, registers, formats and ordering rules), integration notes, timing budgets, the floorplans of
@@ -16,40 +16,35 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**, and the current RTL has no routed layout. Four RTL faults were
-mended after the last layouts, each with a bench test that fails on the RTL before its mend: control
-words lost when NACK words come back to back, gaps inside a replay frame on `mac_tx`, a configuration
-command answered late behind data that the MAC holds, and the ring tail stalled by ACKs every second
-cycle. The crossing exceptions now end at the synchronizers' D pins, so the first stages' scan inputs
-are timed, and the hold-buffer check no longer judges a level whose hold is open. The RTL, its bench
-(every run of both levels), coverage and mutants pass through `signoff run` at this landing.
+The design is **not signed off**. Both levels are laid out and signed off on the current RTL: the
+partition as run P54 and the top as run T40 on it, with the flow of commit e1690f6. Four RTL faults
+were mended before these layouts, each with a bench test that fails on the RTL before its mend:
+control words lost when NACK words come back to back, gaps inside a replay frame on `mac_tx`, a
+configuration command answered late behind data that the MAC holds, and the ring tail stalled by ACKs
+every second cycle. The crossing exceptions end at the synchronizers' D pins, so the first stages'
+scan inputs are timed, and the hold-buffer check does not judge a level whose hold is open.
 
-The partition on the mended RTL (P46) overflowed its global route in 298 edges at the right edge's
-upper part, between the bitmap macro and the `mac_rx` pins, and its detailed route was stopped at
-7,435 markers after six passes. A lower placement density and larger corner blockages made the
-overflow worse (P47 to P49). Registering the configuration command beside the `sw_tx` pins (P50)
-left 99 overflowing edges and a detailed route that stood at 4,776 markers after five passes, so it
-was stopped and the change was not kept. Why the mended RTL overflows where P40 did not is not known
-yet.
-The record "Partition: four RTL faults mended, the crossing exceptions narrowed, and the gated FIFO
-clocks on the global route" has the runs, and `signoff/pending` lists every miss.
+The partition's first layout on the mended RTL (P46) overflowed its global route beside the `mac_rx`
+pins, where hold buffers stood in chains of four on every MAC receive input. Hold repair now uses the
+kit's hold cells (`HB1xp67` to `HB4xp67`), which give more delay a cell, and the same placement routed
+with no overflow and one route marker (record "Partition: hold buffers crowd the MAC receive pins, and
+the kit's hold cells relieve them"). The top on it is in the record "Top: laid out and signed off on the
+partition with the kit's hold cells".
 
-The figures in the table below are the latest of routed layouts, which were built from the RTL before
-these mends: the partition P40 (flow of commit 6bc69c2) and the top T39 on P40 (flow of 83472a0). They
-stand until both levels are laid out and signed off again. Figures that rest on the SRAMs'
-typical-only Liberty are estimates. On those layouts the partition's `signoff run` ended in SIGNOFF
-OPEN (23 checks passed) and the top's in SIGNOFF FAIL (21 passed). Most of the partition's hold
-misses end on replay FIFO entry registers. On the global route their gated clocks come up to 97 ps
-later than the tree stage estimates, because single branch nets of their trees wander far from the
-straight line (P44). The top's M4.W.3 shapes lie inside the partitions, where the partition's grid
-lands a via4_5_216_96 via on the index macros' M4 power pins; the grid is not changed yet. The n-well
-item of the top's LVS stays a 'tool:' row: the command counts the hardened partition's wells but not
-its taps, and the partition's own well check stands in.
+On these layouts the partition's `signoff run` ends in SIGNOFF FAIL (22 passed in its last whole run,
+with `--record`), and the top's in SIGNOFF FAIL (22 passed). The open items are setup, hold, slew, a
+few route markers, the top's clock skew and PCS clock pins, the top's M4.W.3 shapes and the
+partition's `rtl` check. That check pairs the PCS receive crossing's memory bits by name, and the
+synthesized netlist appears to have renumbered them after dropping three constant bits. `equiv`
+(netlist against synthesis) passes. The n-well item of the top's LVS stays a 'tool:' row: the command
+counts the hardened partition's wells but not its taps, and the partition's own well check stands in.
+`signoff/pending` lists every miss with its figure. Figures that rest on the SRAMs' typical-only
+Liberty are estimates.
 
-The mutation check's survivors: the control draw catches 20 of 20. The full draw has left one of 30,
-`replay_bytes[0]` stuck at 1 in the byte-enable comparator of byte 14 in `llr_tx_mux.sv`, which
-changes nothing because that comparison of a 5-bit count with 14 does not depend on bit 0; the
-command's proof of it ran out of time, so it counts as a survivor.
+The mutation check's survivors on P54: the full draw catches 27 of 30 (90%) and the control draw 20 of 20.
+The three left cannot be seen at the ports: the bitmap's write enable held at 1 writes only an all-zero
+mask, a counter's saturation flag needs 2^32 counted frames, and a replay FIFO entry whose gate clock is
+inverted captures the same held store data half a cycle earlier.
 
 RTL freeze: the RTL was frozen at commit 1628d15. The changes since then each have a reason from a
 report or a failing test: the pointer copies of the replay FIFO's head word (b95a212, the partition's
@@ -59,25 +54,25 @@ the later bench commits).
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -57.2 ps in signoff on the routed partition, 42 endpoints (P40; P39: -115.0 ps); top: -67.9 ps in signoff on the routed top, 40 endpoints (T39 on P40; T38: -116.5 ps); flat across both levels -91.0 ps, 591 endpoints (T39 with P40) | signoff, `make flat-timing`, estimates |
-| Hold at SS and FF | partition: -62.3 ps at FF and at SS in signoff (P40; P39: -62.6 and -47.6 ps), no repair after the tree; top: -51.5 ps at FF and -16.5 ps at SS in signoff (T39; T38: -68.7 and -40.3 ps), at FF on the partitions' PCS chain inputs (`scan_in[8]`); flat -59.7 ps at slow and -63.6 ps at fast (T39 with P40) | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 351.3 ps mean, 435.1 ps latest, skew 129.1 ps at SS on the routed partition (P40; P39: 331.3, 426.5 and 146.3 ps); top: 635.8 ps mean, 736.8 ps latest, skew 163.1 ps at SS, flat through both levels on the routed top (T39 with P40; T38: 641.8, 737.4 and 150.2 ps) | `make clock-tree` on signoff's extraction of P40 and T39 |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: within 15.5 ps on the routed partition (P40, index macros -84.6 to -81.9 ps against -80 ps, bitmap read clock -64.5 ps against -80 ps); top: on the routed top 2 of 16 banks 21.4 and 26.5 ps earlier than -100 ps, three partitions' core clock pins 25.9 to 52.7 ps late and three PCS clock pins 34.7 to 79.2 ps late (T39 with P40) | own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 5.74%, 7,654 buffers, measured on P40's final database, with hold open by 62.3 ps at FF; top: 2.34%, 2,505 buffers, measured on T39's final database, with hold open by 51.5 ps at FF in signoff and 63.6 ps flat | `make hold-buffers-port hold-buffers-top` on each level's final database, after `make flat-timing` gives its hold slack |
-| SLVT at most 28% of cells | partition: 3.61% (final database of P40); top: 1.45% (T39) | `make slvt-port slvt-top` on the same databases |
-| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.54% on VDD, 0.32% on VSS (P40, estimate); top: 1.75% on VDD, 1.70% on VSS (T39, estimate) | signoff ir |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -20.9 ps in signoff on the routed partition, 76 endpoints (P54); top: -60.5 ps in signoff on the routed top, 19 endpoints (T40); flat across both levels -82.3 ps (T40 with P54) | signoff, `make flat-timing`, estimates |
+| Hold at SS and FF | partition: -27.9 ps at SS, -25.0 ps at FF in signoff (P54), store read data into replay FIFO entries; top: -18.5 ps at SS, -74.1 ps at FF (T40), at FF on the partitions' PCS chain inputs; flat -20.5 ps at slow and -54.8 ps at fast | signoff, `make flat-timing`, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 355.7 ps mean, 395.7 ps latest, skew 72.7 ps at SS (P54); top: 643.4 ps mean, 699.0 ps latest, skew 111.8 ps at SS, flat through both levels (T40 with P54) | `make clock-tree` on signoff's extraction |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: index macros within 10.7 ps, the bitmap's read clock -107.5 ps against -80 ps (P54); top: the 16 banks within 17.9 ps of -100 ps; the partitions' core clock pins of u_port1 to u_port3 39.0 to 53.8 ps late, the PCS clock pins of u_port0 and u_port1 111.0 and 90.6 ps late and u_port3's 28.9 ps early (T40) | own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 6.04%, 5,906 buffers, on P54's final database, hold open by 27.9 ps; top: 2.31%, 1,775 buffers, on T40's, hold open by 54.8 ps flat | `make hold-buffers-port hold-buffers-top` after `make flat-timing` |
+| SLVT at most 28% of cells | partition: 4.38% (P54); top: 1.51% (T40) | `make slvt-port slvt-top` |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.58% (P54, estimate); top: 1.76% (T40, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
-| No control output unknown after reset (four-state simulation) | passes on the RTL | `make xcheck` |
-| Scan shift through every chain | passes: the partition's 9 chains on its final netlist (P40), the top's 44 on its final netlist with the partition's (T39) | `make scan-port scan-top` |
-| Partition about 25,000 cells, top about 16,000 | partition 53,196 synthesized (13,863 flops) on the current RTL; top 28,047 (8,804 flops) on the earlier RTL (T39) | synthesis, signoff size |
+| No control output unknown after reset (four-state simulation) | passes on the RTL and on the top's netlist (T40) | `make xcheck`, `make xcheck-netlist` |
+| Scan shift through every chain | passes: the partition's 9 chains (P54), the top's 44 with the partition's (T40) | `make scan-port scan-top` |
+| Partition about 25,000 cells, top about 16,000 | partition 53,196 synthesized (13,863 flops); top 28,047 (8,804 flops) | synthesis, signoff size |
 
 Measured outline of each level:
 
 | Level | Die (um) | Core (um) | Notes |
 |---|---|---|---|
-| `llr_port` | 129.438 x 129.600 | 127.278 x 127.440 | 53.9% starting utilization on the current RTL (P46); P40 on the earlier RTL: core 126.036 x 126.090 |
-| `llr_top` | 393.120 x 765.180 | | L shape: notch of 134.946 x 557.280 um at the upper right, 25.0% of the die (T38 and T39, on P40's outline) |
+| `llr_port` | 129.438 x 129.600 | 127.278 x 127.440 | 53.9% starting utilization (P54) |
+| `llr_top` | 394.902 x 766.530 | | L shape: notch of 135.486 x 558.630 um at the upper right, 25.0% of the die (T40, on P54's outline) |
 
 The partition is about twice the planned size. It holds about 13,900 flops against the plan's 6,600:
 the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256 bits
@@ -106,8 +101,8 @@ partition's supply grid and macros to theirs (each check also shown failing on i
 `signoff run --early` on the placed partition and the synthesized top, the check that the crossing
 exceptions leave the synchronizers' scan inputs timed (`make sync-scan`, and `sync-scan-bad` on the
 earlier whole-cell form), the four-state reset check and the reference model's tests. On a clean
-clone of commit 0f12018 with an empty home folder it took 11 minutes 22 seconds on the 15-core build
-machine, with no other run beside it.
+clone of commit e3ff453 with an empty home folder it passed in 18 minutes 51 seconds, pinned to 4 of
+the 15-core build machine's cores beside sign-off runs.
 
 | Command | What it does |
 |---|---|
