@@ -99,6 +99,11 @@ once P54 had no overflow.
 Route and sign-off of P54
 -------------------------
 
+.. image:: llr_port_p54.png
+   :width: 400
+
+The routed partition of P54, drawn from its GDS (``make picture-port``).
+
 The detailed route fell from 27,634 markers after its first pass to 1 after 30 (P40: 29,156 to 6), in
 49 minutes. The one left is an M4 spacing to the bitmap macro's lower left corner::
 

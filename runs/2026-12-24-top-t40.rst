@@ -5,6 +5,11 @@ T40 is the top built from the current RTL on the routed partition P54, with the 
 tree stage also repairs hold with the kit's hold buffers. Nothing else in the top's flow changed since
 T39, which stood on P40 and the RTL before the four mends.
 
+.. image:: llr_top_t40.png
+   :width: 300
+
+The routed top of T40, drawn from its GDS (``make picture-top``).
+
 The global route had no overflow (-39.9 / -375.7 / -49.3 ps after three repair rounds), and the
 detailed route fell from 20,028 markers to 5 in its 8 passes (51 minutes, about 32 GB). ``make
 signoff-top`` ran the command whole and then the own checks::
