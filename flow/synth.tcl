@@ -66,6 +66,13 @@ if {$level eq "llr_top"} {
   }
 }
 
+# Map memories to flops
+# This runs ahead of synth because its opt_mem drops a memory's constant bits, and memory_map would then
+# number the remaining bits afresh under the names of other RTL bits.
+yosys proc
+memory_collect
+memory_map
+
 # Elaborate and flatten the level
 synth -top $level -flatten -noabc -run :fine
 synth -top $level -flatten -noabc -extra-map +/choices/kogge-stone.v -run fine:check
