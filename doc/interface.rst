@@ -405,14 +405,12 @@ Receiving control words
        number, every frame up to *a* is freed, and the replay timer and the count of timeouts in a row
        restart when *a* moves. Otherwise, and in other states, the word is ignored.
    * - NACK (ref, ranges)
-     - In UP: each number in the ranges that is not outstanding when the word is decoded is counted
-       in ``NACK_STALE`` and dropped. The outstanding numbers go to the replay queue one a cycle, in
-       the order of the word, and each is queued unless it is already queued (from its request until
-       the last store read of its replay is issued), its replay window is open (below), its frame has
-       been freed meanwhile or the queue (8 numbers) is full, in which case it is dropped without a
-       count. The numbers of two NACK words can wait for the queue: a NACK word that comes while two
-       earlier words still have numbers waiting has its outstanding numbers dropped without a count,
-       as if the queue were full. Ignored in other states. A NACK never frees a frame.
+     - In UP: each number in the ranges that is outstanding when the word is decoded is queued for
+       replay, in the order of the word, unless it is already queued (from its request until the last
+       store read of its replay is issued), its replay window is open (below) or the queue (8 numbers)
+       is full, in which case it is dropped without a count. A queued number whose frame is freed
+       before its replay starts is dropped without a count. Each number that is not outstanding is
+       counted in ``NACK_STALE`` and dropped. Ignored in other states. A NACK never frees a frame.
 
 A frame is outstanding from the cycle after its last beat is taken on ``mac_tx`` until an ACK frees
 it.
@@ -424,7 +422,7 @@ The replay window of a frame opens in the cycle in which the first store read of
 ``st_rd_valid`` and lasts 2 × ``ACK_INTERVAL`` + 64 cycles, taken from the port's own
 ``ACK_INTERVAL`` register (0 acts as 1). It is there for the partner's repeat NACK word, which follows
 the first word by at most 2 × ``ACK_INTERVAL`` cycles when both ends use the same setting. The 64
-cycles cover the repeat's wait in both PCS crossings and in the decoder's hand-over. The port
+cycles cover the repeat's wait in both PCS crossings and in the decoder. The port
 keeps the windows of its last eight replays, so when more than eight replays start within one
 window, the oldest window closes early and a repeat can replay that frame again. A replay queued by
 the replay timer is not held back by a window.
@@ -794,8 +792,7 @@ Where requests meet
    * - Replay queue
      - NACK numbers and replay timer expiry
      - A number counts as queued from its request until the last store read of its replay is issued,
-       and is not queued again meanwhile. A full queue drops the number. The numbers of a NACK word
-       that finds two earlier words' numbers waiting are dropped.
+       and is not queued again meanwhile. A full queue drops the number.
    * - Configuration decoder
      - Commands from two or more ports
      - Round robin, one command at a time. Responses of different ports are independent, and their

@@ -137,13 +137,19 @@ NACK word it judges every named number against the outstanding window and counts
 ``NACK_STALE`` at once, up to 16, which the counter adds in one step. The first number of each range is
 compared with both ends of the window, and the next three by equality with the ends less one to three,
 as a range of four can pass an end of the window of at most 512 numbers only once. This is the only
-place that counts stale numbers. The outstanding numbers go to the scheduler one a cycle, in the order
-of the word, from a 16-bit mask and the four range starts. When nothing waits, the word's first number
-goes in the cycle after the word is taken, unjudged, so the NACK to MAC latency is kept, and the
-scheduler's own window check drops it if it is stale. One more word can wait whole, with its mask and
-starts, behind the word being handed. A NACK word that finds that slot taken has its numbers dropped as
-if the queue were full, so the decoder never holds a word back. A replay timeout goes ahead of waiting
-numbers.
+place that counts stale numbers.
+
+In the same cycle the scheduler judges every outstanding number of the word at once, against the
+numbers that are queued, being read or inside a replay window and against the earlier ranges of the
+word. In the next cycle it writes the new numbers behind the queue's tail, in the order of the word, as
+many as the queue has room for. A held number is found in a range of four by comparing its upper ten
+bits with those of the range start and of the start plus four, so the 19 held numbers cost 76 such
+comparisons in place of 304 full ones. The numbers being written in a cycle are compared with the next
+word too, because they reach the queue's registers only at the end of that cycle. The word's first
+number also goes to the scheduler alone in the decode cycle, unjudged, so the NACK to MAC latency is
+kept, and the scheduler's own window check drops it if it is stale. While the scheduler writes the word
+before, or a replay timeout waits, the first number goes with the others instead. A replay timeout is
+queued in a cycle in which no word is being written.
 
 The scheduler keeps a queue of eight numbers. A number that is already queued is not queued again, and
 a number that is no longer outstanding is dropped without a count. A number that finds the queue full

@@ -29,6 +29,12 @@ module llr_ctl_decoder
   output logic [11:0] candidate_seq,
   output logic        candidate_timer,
 
+  output logic [15:0]       word_mask,
+  output logic [3:0][11:0]  word_start,
+  output logic [3:0][9:0]   word_high,
+  output logic              word_first,
+  input  logic              rest_busy,
+
   output logic        cnt_ctl_crc_error,
   output logic [4:0]  cnt_nack_stale
 );
@@ -46,6 +52,7 @@ module llr_ctl_decoder
   logic [11:0] field_q;
   logic [3:0][1:0]  length_q;
   logic [3:0][11:0] start_q;
+  logic [3:0][9:0]  high_q;
   logic [1:0]  last_range_q;
 
   // numbers of the held NACK word against the outstanding window
@@ -57,23 +64,7 @@ module llr_ctl_decoder
   logic [3:0][3:0]  in_window;
   logic [3:0][2:0]  range_stale;
 
-  // hand-over of the outstanding numbers, one a cycle, from the word being handed and one waiting word
-  logic [3:0][11:0] hand_start_q;
-  logic [15:0] hand_mask_q;
-  logic        hand_valid_q;
-  logic [11:0] candidate_q;
-  logic [3:0][11:0] wait_start_q;
-  logic [15:0] wait_mask_q;
-  logic        hand_busy;
-  logic        wait_busy;
-  logic        wait_move;
-  logic        wait_load;
-  logic        hand_take;
-  logic        hand_advance;
-  logic        hand_go;
-  logic [15:0] hand_lowest;
-  logic [1:0]  hand_range;
-  logic [1:0]  hand_step;
+  logic        first_direct;
   logic        timer_pend_q;
   logic        timer_go;
 
@@ -112,6 +103,7 @@ module llr_ctl_decoder
       for (int i = 0; i < 4; i++) begin
         length_q[i] <= word[38 - 11 * i +: 2];
         start_q[i] <= word[60:49] + 12'(word[40 - 11 * i +: 9]) + 12'd1;
+        high_q[i] <= 10'((word[60:49] + 12'(word[40 - 11 * i +: 9]) + 12'd5) >> 2);
       end
     end
   end
@@ -154,69 +146,16 @@ module llr_ctl_decoder
 
   assign cnt_nack_stale = (5'(range_stale[0]) + 5'(range_stale[1])) + (5'(range_stale[2]) + 5'(range_stale[3]));
 
-  // hand over the outstanding numbers one a cycle
-  // A word's first number leaves unjudged in its decode cycle, because the scheduler checks it against
-  // the window itself. A word that finds the waiting slot taken loses its numbers, as at a full queue.
-  assign hand_busy = hand_valid_q || (hand_mask_q != 16'd0);
-  assign wait_busy = (wait_mask_q != 16'd0);
-  assign wait_move = wait_busy && (hand_mask_q == 16'd0);
-  assign hand_take = nack_held && !hand_busy && !wait_busy;
-  assign wait_load = nack_held && !hand_take && (!wait_busy || wait_move);
-  assign timer_go = timer_pend_q && !hand_take;
-  assign hand_go = hand_valid_q && !timer_pend_q;
-  assign hand_advance = !hand_valid_q || hand_go;
-
-  // next waiting number: the lowest mask bit, range in bits 3:2 and step in bits 1:0
-  always_comb begin
-    hand_range = 2'd0;
-    hand_step = 2'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (hand_mask_q[i]) begin
-        hand_range = 2'(i / 4);
-        hand_step = 2'(i % 4);
-      end
-    end
-  end
-
-  assign hand_lowest = 16'd1 << {hand_range, hand_step};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      hand_valid_q <= 1'b0;
-      hand_mask_q <= 16'd0;
-      wait_mask_q <= 16'd0;
-    end else begin
-      if (hand_take) begin
-        hand_mask_q <= (named & in_window) & 16'hFFFE;
-      end else if (wait_move) begin
-        hand_mask_q <= wait_mask_q;
-      end else if (hand_advance) begin
-        hand_mask_q <= hand_mask_q & ~hand_lowest;
-      end
-      if (hand_advance) begin
-        hand_valid_q <= (hand_mask_q != 16'd0);
-      end
-      if (wait_load) begin
-        wait_mask_q <= named & in_window;
-      end else if (wait_move) begin
-        wait_mask_q <= 16'd0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hand_take) begin
-      hand_start_q <= start_q;
-    end else if (wait_move) begin
-      hand_start_q <= wait_start_q;
-    end
-    if (wait_load) begin
-      wait_start_q <= start_q;
-    end
-    if (hand_advance && (hand_mask_q != 16'd0)) begin
-      candidate_q <= hand_start_q[hand_range] + 12'(hand_step);
-    end
-  end
+  // offer the word's outstanding numbers to the scheduler, which judges them all in this cycle
+  // The first number also goes to the scheduler alone, unjudged, to keep the NACK to MAC latency, unless
+  // the scheduler is queueing the numbers of the word before or a replay timeout waits. The scheduler
+  // checks that number against the window itself.
+  assign first_direct = nack_held && !rest_busy && !timer_pend_q;
+  assign timer_go = timer_pend_q && !rest_busy;
+  assign word_mask = named & in_window;
+  assign word_start = start_q;
+  assign word_high = high_q;
+  assign word_first = first_direct;
 
   // queue the oldest frame after a replay timeout
   always_ff @(posedge clk) begin
@@ -229,8 +168,8 @@ module llr_ctl_decoder
     end
   end
 
-  assign candidate_valid = hand_take || timer_go || hand_go;
-  assign candidate_seq = hand_take ? start_q[0] : (timer_go ? oldest : candidate_q);
+  assign candidate_valid = first_direct || timer_go;
+  assign candidate_seq = first_direct ? start_q[0] : oldest;
   assign candidate_timer = timer_go;
 
   // dispatch the other word types

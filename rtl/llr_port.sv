@@ -134,6 +134,11 @@ module llr_port #(
   logic         candidate_valid;
   logic [11:0]  candidate_seq;
   logic         candidate_timer;
+  logic [15:0]  word_mask;
+  logic [3:0][11:0] word_start;
+  logic [3:0][9:0]  word_high;
+  logic         word_first;
+  logic         rest_busy;
   logic         ctl_out_valid;
   logic [63:0]  ctl_out_data;
   logic         ctl_out_ready;
@@ -301,6 +306,11 @@ module llr_port #(
     .candidate_valid (candidate_valid),
     .candidate_seq   (candidate_seq),
     .candidate_timer (candidate_timer),
+    .word_mask       (word_mask),
+    .word_start      (word_start),
+    .word_high       (word_high),
+    .word_first      (word_first),
+    .rest_busy       (rest_busy),
     .oldest          (oldest),
     .sent_next       (sent_next),
     .index_valid     (sched_index_valid),
@@ -427,6 +437,11 @@ module llr_port #(
     .candidate_valid    (candidate_valid),
     .candidate_seq      (candidate_seq),
     .candidate_timer    (candidate_timer),
+    .word_mask          (word_mask),
+    .word_start         (word_start),
+    .word_high          (word_high),
+    .word_first         (word_first),
+    .rest_busy          (rest_busy),
     .cnt_ctl_crc_error  (cnt_ctl_crc_error),
     .cnt_nack_stale     (cnt_nack_stale)
   );
