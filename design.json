@@ -119,7 +119,7 @@
       "+test=dr_ring",
       "+test=dr_dup",
       "+test=dr_replay +then=replay_gap",
-      "+test=dr_cut"
+      "+test=dr_cut +then=nack_queue"
     ]
   },
   "spec": "doc/plan.rst",

@@ -773,8 +773,11 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
    * - ``+test=dr_replay +then=replay_gap``
      - Long replays at one beat a cycle, the replay start rule with a bank-conflict slip. Then 150
        replays of a 12-beat frame that meet a stream of two-beat frames, with no gap inside any frame
-   * - ``+test=dr_cut``
-     - Closing beats after a core reset in mid-frame, a ``sw_rx`` overflow cut
+   * - ``+test=dr_cut +then=nack_queue``
+     - Closing beats after a core reset in mid-frame, a ``sw_rx`` overflow cut. Then every port starts
+       again at number 0 with twelve frames outstanding, and a NACK word of four numbers and its repeat
+       arrive on consecutive PCS cycles, followed by a word of one more number (offset 4 to 11) on the
+       next PCS cycle or one later. All five numbers must replay once each within 600 cycles
 
 The workload run prints two figures, which are the goals of sign-off:
 

@@ -3432,6 +3432,142 @@ module llr_tb;
     drain(20000);
   endtask
 
+  // A NACK word of four outstanding numbers, the partner's repeat of it, and a third word of one number,
+  // with no idle PCS cycle or one before the third. The replay queue has room for all five numbers, so
+  // each named frame must be replayed once.
+  localparam int QUEUE_FRAMES = 12;
+  localparam int QUEUE_FIRST_OFFSET = 4;
+  localparam int QUEUE_OFFSETS = QUEUE_FRAMES - QUEUE_FIRST_OFFSET;
+  localparam int QUEUE_CASES = 2 * QUEUE_OFFSETS;
+  localparam int QUEUE_REPLAY_CYCLES = 600;
+  logic queue_missed [4][QUEUE_CASES];
+
+  // PCS edges, counted from the next one, at which pcs_ctl_rx holds a word
+  task automatic word_edges(input int n, input int count, output int edges [$]);
+    edges.delete();
+    for (int i = 0; i < count; i++) begin
+      pcs_edge(n, 1'b1, 1);
+      if (pcs_ctl_rx_valid[n] === 1'b1) edges.push_back(i);
+    end
+  endtask
+
+  function automatic string spacing_text(input int idle);
+    return idle == 0 ? "right behind the repeat" : "one idle PCS cycle after the repeat";
+  endfunction
+
+  // twelve frames outstanding, the three words, and an ACK word that frees the frames
+  task automatic queue_case(input int n, input int offset, input int idle, output logic missed);
+    logic [11:0] first;
+    logic [63:0] arrival;
+    logic [63:0] pair [$];
+    logic [63:0] single [$];
+    int          lengths [$];
+    int          edges [$];
+    int          seen [$];
+    int          expected [$];
+    string       replayed;
+
+    // send frames of two and three beats
+    first = channel_stat[n].next_seq;
+    for (int i = 0; i < QUEUE_FRAMES; i++) lengths.push_back(64 + 32 * (i % 2));
+    send_lengths(n, lengths);
+    wait_line_idle(n, 20);
+    if (channel_stat[n].next_seq != first + 12'(QUEUE_FRAMES)) begin
+      fail($sformatf("port %0d: %0d frames sent from %0d, expected %0d", n, channel_stat[n].next_seq - first, first, QUEUE_FRAMES));
+    end
+    replays_seen[n].delete();
+
+    // offer the three words
+    pair.push_back(make_nack(first - 12'd1, 1, {33'd0, {9'd0, 2'd3}}));
+    pair.push_back(pair[0]);
+    single.push_back(make_nack(first - 12'd1, 1, {33'd0, {9'(offset), 2'd0}}));
+    fork
+      begin
+        if (idle == 0) begin
+          queue_words(n, {pair, single});
+        end else begin
+          queue_words(n, pair);
+          pcs_edge(n, 1'b1, 3);
+          queue_words(n, single);
+        end
+      end
+      word_edges(n, 12, edges);
+    join
+    if (edges.size() != 3 || edges[1] != edges[0] + 1 || edges[2] != edges[1] + 1 + idle) begin
+      fail($sformatf("port %0d: the three NACK words reached pcs_ctl_rx at PCS edges %p", n, edges));
+    end
+    cycles(QUEUE_REPLAY_CYCLES);
+
+    // compare the replays with the named numbers
+    foreach (replays_seen[n][i]) seen.push_back(int'(12'(replays_seen[n][i]) - first));
+    seen.sort();
+    expected = '{0, 1, 2, 3, offset};
+    missed = seen.size() != expected.size();
+    foreach (seen[i]) begin
+      if (!missed && seen[i] != expected[i]) missed = 1'b1;
+    end
+    replayed = seen.size() == 0 ? " none" : "";
+    foreach (seen[i]) replayed = {replayed, $sformatf(" n+%0d", seen[i])};
+    progress($sformatf("port %0d: n = %0d, third word naming n+%0d %s, replayed%s", n, first, offset,
+                       spacing_text(idle), replayed));
+
+    inject(n, make_ack(first + 12'(QUEUE_FRAMES - 1)), arrival);
+    cycles(20);
+  endtask
+
+  // every case on one port, brought up again so that numbering starts at 0
+  task automatic queue_port(input int n);
+    logic [15:0] replay;
+    logic [7:0]  ack;
+    replay = replay_setting[n];
+    ack = ack_setting[n];
+    traffic(n, 1'b0, SIZE_MIXED, 0, 0);
+    wait_line_idle(n, 100);
+    set_timing(n, gap_setting[n], 16'hFFFF, 8'd1);
+    restart_port(n);
+    wait_up(4'(1 << n), 10000);
+    if (channel_stat[n].next_seq != 12'd0) fail($sformatf("port %0d: %0d frames sent since enable", n, channel_stat[n].next_seq));
+    hold_acks(n, 1'b1);
+    reg_write(n, 8'(n), REG_NACK_STALE, '0);
+
+    for (int idle = 0; idle < 2; idle++) begin
+      for (int offset = QUEUE_FIRST_OFFSET; offset < QUEUE_FRAMES; offset++) begin
+        queue_case(n, offset, idle, queue_missed[n][idle * QUEUE_OFFSETS + offset - QUEUE_FIRST_OFFSET]);
+      end
+    end
+
+    expect_reg(n, 8'(n), REG_NACK_STALE, 32'd0, "NACK_STALE after NACKs of outstanding numbers only");
+    hold_acks(n, 1'b0);
+    set_timing(n, gap_setting[n], replay, ack);
+  endtask
+
+  // replays of NACK words that arrive while earlier ones are still handed to the queue
+  task automatic test_nack_queue();
+    progress("NACK words of four numbers, their repeats and a word of one more number, on every port");
+    fork
+      queue_port(0);
+      queue_port(1);
+      queue_port(2);
+      queue_port(3);
+    join
+
+    // Judge the cases only now, because the first error stops the run soon after and would hide the rest.
+    for (int c = 0; c < QUEUE_CASES; c++) begin
+      int    idle;
+      int    offset;
+      string ports;
+      idle = c / QUEUE_OFFSETS;
+      offset = QUEUE_FIRST_OFFSET + c % QUEUE_OFFSETS;
+      ports = "";
+      for (int n = 0; n < 4; n++) if (queue_missed[n][c]) ports = {ports, $sformatf(" %0d", n)};
+      if (ports != "") begin
+        fail($sformatf("third word naming n+%0d %s: replays other than n to n+3 and n+%0d once each on port%s",
+                       offset, spacing_text(idle), offset, ports));
+      end
+    end
+    drain(20000);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "smoke":      test_smoke();
@@ -3452,6 +3588,7 @@ module llr_tb;
       "ack_fast":   test_ack_fast();
       "ctl_stream": test_ctl_stream();
       "nack_window": test_nack_window();
+      "nack_queue": test_nack_queue();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
