@@ -80,8 +80,10 @@ global_route -start_incremental -allow_congestion -congestion_iterations $route_
 estimate_parasitics -placement
 level_read_spef $build/route.spef
 repair_design
+
+# Keep every buffer in the setup repair, since its buffer removal stopped a repair with GRT-0703
 if {$setup_before < $eco_setup_margin} {
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
 if {$eco_hold_repair} {
   level_repair_hold $eco_hold_margin
