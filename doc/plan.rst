@@ -543,9 +543,10 @@ How the trees are built
 The tree builder ignores pin latencies and puts macro clock pins on a tree of their own, so the
 scheduled pins are taken off their clock net before the tree is built. The flops' tree is built
 first. Each scheduled pin then gets a BUFx4 of its own beside the macro, fed from the tree net whose
-arrival plus the buffer comes nearest the pin's target (the mean flop arrival plus the offset), and is
-moved to another tap until it lies within 8 ps of the target. Those buffers and their nets are kept
-out of timing repair.
+arrival plus the buffer comes nearest the pin's target (the mean flop arrival plus the offset). A pin
+more than 8 ps off its target is then tried on the nearest taps, each with a BUFx3, BUFx4 and BUFx6f,
+and keeps the try whose timed arrival comes nearest. Those buffers and their nets are kept out of
+timing repair.
 
 At the top, the clock pins lie on the die's edge, so a trunk of BUFx16f, one every 60 um, runs from
 each pin toward its flops. The core clock's flops are split into two regions, the band with the strip

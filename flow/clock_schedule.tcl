@@ -517,33 +517,84 @@ proc clock_schedule_attach {detached buffer_master stage_ps wire_ps_per_um} {
   return $hung
 }
 
+# Error of a hung pin against the mean flop arrival plus its offset, in ps
+proc clock_schedule_error {inst_name pin_name offset clock} {
+  return [expr {[clock_schedule_arrival $inst_name $pin_name] - [clock_schedule_mean_arrival $clock] - $offset}]
+}
+
+# Hang a scheduled pin's buffer on a tap, as a given cell
+# Swapping the master can renew the buffer's pins, so the input is looked up after the swap.
+proc clock_schedule_rehang {buffer_name net master_name} {
+  replace_cell $buffer_name $master_name
+  set input [[[ord::get_db_block] findInst $buffer_name] findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+}
+
 # Trim each hung pin toward its target
-# A pin more than the tolerance off its target moves to the tap that the measured stage delay points at.
-proc clock_schedule_trim {hung tolerance_ps wire_ps_per_um} {
+# Each pin more than the tolerance off is tried on the taps within reach whose estimate comes nearest,
+# with each of the schedule's buffer sizes, and keeps the best measured try. The estimate alone misled
+# the trim on P54 (rclk 29.3 ps early), because the wire to the old tap was counted twice and a new tap
+# shifts with the load that it takes on. Returns the number of pins tried, since a later pin's move can
+# shift one trimmed before it.
+proc clock_schedule_trim {hung tolerance_ps wire_ps_per_um buffer_masters tries} {
   set block [ord::get_db_block]
-  clock_schedule_estimate
-  set moved 0
+  set dbu [$block getDbUnitsPerMicron]
+  set tried 0
   foreach entry $hung {
     lassign $entry inst_name pin_name offset clock buffer_name
-    if {![info exists mean($clock)]} {
-      set mean($clock) [clock_schedule_mean_arrival $clock]
-      set taps($clock) [clock_schedule_taps $clock]
-    }
-    set target [expr {$mean($clock) + $offset}]
-    set arrival [clock_schedule_arrival $inst_name $pin_name]
-    if {abs($arrival - $target) <= $tolerance_ps} continue
-    set input [[$block findInst $buffer_name] findITerm A]
-    set stage [expr {$arrival - [clock_schedule_net_arrival [$input getNet] $clock]}]
+    clock_schedule_estimate
+    set best_error [clock_schedule_error $inst_name $pin_name $offset $clock]
+    if {abs($best_error) <= $tolerance_ps} continue
+    incr tried
+    set buffer [$block findInst $buffer_name]
+    set start [list [[$buffer findITerm A] getNet] [[$buffer getMaster] getName]]
+    set start_error $best_error
+    set best $start
+
+    # Rank the taps by the buffer's own stage plus the wire to each
+    # One buffer input moves the flops' mean by well under a picosecond, so the tries keep this target.
+    set target [expr {[clock_schedule_mean_arrival $clock] + $offset}]
+    set stage [expr {[clock_schedule_arrival $inst_name $pin_name] - [clock_schedule_arrival $buffer_name A]}]
     lassign [clock_schedule_pin_center $inst_name $pin_name] x y
-    set tap [clock_schedule_pick $taps($clock) $x $y $target $stage $wire_ps_per_um]
-    if {$tap ne [$input getNet]} {
-      $input disconnect
-      $input connect $tap
-      incr moved
+    set ranked {}
+    foreach tap [clock_schedule_taps $clock] {
+      lassign $tap net arrival tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      if {$distance > $::clock_schedule_reach_um} continue
+      lappend ranked [list [expr {abs($arrival + $wire_ps_per_um * $distance + $stage - $target)}] $net]
     }
+
+    # Time each try in place
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+      set net [lindex $candidate 1]
+      foreach master_name $buffer_masters {
+        clock_schedule_rehang $buffer_name $net $master_name
+        clock_schedule_estimate
+        set error [expr {[clock_schedule_arrival $inst_name $pin_name] - $target}]
+        if {abs($error) < abs($best_error)} {
+          set best_error $error
+          set best [list $net $master_name]
+        }
+      }
+    }
+
+    # Keep the best try, unless it times worse in place than the start
+    lassign $best net master_name
+    clock_schedule_rehang $buffer_name $net $master_name
+    clock_schedule_estimate
+    set error [clock_schedule_error $inst_name $pin_name $offset $clock]
+    if {abs($error) > abs($start_error)} {
+      lassign $start net master_name
+      clock_schedule_rehang $buffer_name $net $master_name
+      set error $start_error
+    }
+    puts [format "clock_schedule: %s/%s on %s by %s, %.1f ps off (%.1f ps on its try)" $inst_name $pin_name \
+      [$net getName] $master_name $error $best_error]
   }
-  puts "clock_schedule: moved $moved buffers to other taps"
-  return $moved
+  return $tried
 }
 
 # Report each hung pin against its target

@@ -127,17 +127,27 @@ clock_schedule_estimate
 report_clock_latency > $build/cts_latency_tree.txt
 puts "cts: trees built"
 
+# Time the schedule without the derates
+# The clock tree check takes each arrival midway between early and late, which with the SDC's even
+# derates is the delay without derate. Late arrivals put every offset 5% further out (4 ps at -80 ps).
+unset_timing_derate
+
 # Lengthen a tree that is shorter than the lead of its scheduled pins
 clock_schedule_delay_roots $detached $clock_schedule_root_buffer $clock_schedule_stage_ps $pinned
 detailed_placement
 clock_schedule_pad_pins $pinned $clock_schedule_root_buffer $clock_schedule_stage_ps
 
 # Hang the scheduled pins at their offsets
-set hung [clock_schedule_attach $detached $clock_schedule_buffer $clock_schedule_stage_ps $clock_schedule_wire_ps_per_um]
+set hung [clock_schedule_attach $detached $clock_schedule_buffer $clock_schedule_pin_stage_ps \
+  $clock_schedule_wire_ps_per_um]
 detailed_placement
 for {set round 0} {$round < 3} {incr round} {
-  if {[clock_schedule_trim $hung $clock_schedule_tolerance_ps $clock_schedule_wire_ps_per_um] == 0} break
+  set tried [clock_schedule_trim $hung $clock_schedule_tolerance_ps $clock_schedule_wire_ps_per_um \
+    $clock_schedule_trim_buffers $clock_schedule_trim_tries]
+  puts "cts: round $round of the trim, $tried scheduled pins tried"
+  if {$tried == 0} break
 }
+detailed_placement
 
 # Keep the schedule out of repair
 foreach entry $hung {
@@ -166,7 +176,6 @@ write_db $build/cts.odb
 
 # Report the schedule, the trees and timing
 clock_schedule_estimate
-clock_schedule_report $hung $build/cts_schedule.txt
 report_clock_latency > $build/cts_latency.txt
 set report $build/cts_timing.txt
 report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 \
@@ -176,3 +185,7 @@ report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -
 report_checks -corner slow -path_delay min -sort_by_slack -group_path_count 20 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 level_figures cts
+
+# Report the schedule without the derates, as it was built
+unset_timing_derate
+clock_schedule_report $hung $build/cts_schedule.txt

@@ -3,9 +3,11 @@
 # Clock tree
 # Low-Vt buffers, which the flops' clock pins see as shorter insertion. Each scheduled pin gets a BUFx4
 # of its own, fed from the tree net that comes nearest its target, and is trimmed to within 8 ps of
-# it, inside the specification's 20 ps. The estimates give the first choice of tap: about 20 ps for
-# the buffer and 0.3 ps a micron of clock wire, which holds within a reach of 80 um. A tree shorter
-# than its scheduled pins' lead gets BUFx2 stages in front of its root.
+# it, inside the specification's 20 ps. The first choice of tap counts 70 ps for the buffer, which
+# drives the macro's 25 fF clock pin at the end of a long tap wire (P54 at SS), and 0.3 ps a micron of
+# clock wire, which holds within a reach of 80 um. The trim then times the five taps nearest its
+# estimate with each buffer size below. A tree shorter than its scheduled pins' lead gets BUFx2 stages
+# in front of its root.
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_schedule_buffer BUFx4_ASAP7_75t_L
@@ -13,6 +15,9 @@ set clock_schedule_stage_ps 20
 set clock_schedule_wire_ps_per_um 0.3
 set clock_schedule_tolerance_ps 8
 set clock_schedule_reach_um 80
+set clock_schedule_pin_stage_ps 70
+set clock_schedule_trim_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_schedule_trim_tries 5
 set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
 
 # Hold is repaired with 10 ps to spare after the tree, because flat timing across the partition's edge
