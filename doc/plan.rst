@@ -547,7 +547,7 @@ arrival plus the buffer comes nearest the pin's target (the mean flop arrival pl
 moved to another tap until it lies within 8 ps of the target. Those buffers and their nets are kept
 out of timing repair.
 
-At the top, the clock pins lie on the die's edge, so a trunk of BUFx16f, one every 60 um, runs from
+At the top, the clock pins lie on the die's edge, so a trunk of BUFx16f, one every 50 um, runs from
 each pin toward its flops. The core clock's flops are split into two regions, the band with the strip
 above it and the channel beside the partition column. Each region has a root at its center and a tree
 of its own, and the region that arrives first gets buffers in front of its root until the two medians
@@ -557,17 +557,26 @@ The partitions' clock pins and the banks' clock pins are not hung on those trees
 ``core_clk`` pin lies on its upper edge and its ``pcs_clk`` pin on its lower edge, up to 660 um from
 the clock's port, beyond the reach of any tap, and the lower row of banks found only taps that arrive
 170 to 190 ps later than their offset. Each of these pins gets a trunk of its own instead: BUFx16f
-every 60 um from the port along its row, then along the channel beside the pin. The core clock port
+every 50 um from the port along its row, then along the channel beside the pin. The core clock port
 stands in the middle of the column, so the trunks to the band, the banks' and the band region's, first
 run down the switch strip to the gap above the band. Trunks that leave the port along the same row share
 their buffers up to where they part, and the channel region's root hangs on the trunk's stop nearest it. The top's flops are delayed to the
 longest trunk's arrival plus the partition's own mean insertion, and every trunk that arrives earlier than its target (the mean flop arrival plus the pin's offset)
 gets BUFx2 stages in front of its last buffer. A partition's flops then fall in line with the top's.
 
+Some of the top's PCS registers stand far from the rest of their clock's flops, beside the partitions,
+and the tree reaches them only through long branches. A PCS flop that arrives more than 40 ps after
+its clock's mean is therefore taken off the tree and hung on the nearest stop of its clock's pin trunks
+within 80 um, through a BUFx4 of its own, and padded to the mean like a trunk. At the top, every clock
+wire longer than 60 um gets a buffer, and a flop more than 12 um from its leaf buffer moves to a nearer
+leaf, so that the clock pins stay under the 60 ps slew limit at TT.
+
 Every net of the clock networks, from each clock port through buffers, inverters and clock gates, is
-marked as a clock net, and the clock nets above the leaves are routed on M5 to M7 at the top and on
-M4 and M5 in the partition. The tree stage times them with M5's resistance, so that routes on M2 and
-M3 would arrive later than planned.
+marked as a clock net, and the clock nets above the leaves are routed on M6 and M7 at the top and on
+M4 and M5 in the partition. The tree stage times them with M5's wire values, so that routes on M2 and
+M3 would arrive later than planned. The top keeps its clock nets off M5, because the store links and
+PCS words crowd M5 in the top channel. On signoff's extraction of T40, a trunk stage on M5 there took
+47 to 58 ps where the tree stage had planned 37 ps.
 
 With the trees in place, setup is repaired and then hold at both corners, with 10 ps to spare. Hold
 repair inserts the kit's hold buffers (``HB1xp67`` to ``HB4xp67``, regular threshold voltage), which no

@@ -389,6 +389,62 @@ proc clock_schedule_on_row {x y} {
   return 0
 }
 
+# Hang the flops that arrive far behind their clock on its pin trunks
+# A flop that the placer left far from the rest of its clock's flops sits at the end of a long branch of
+# the tree (run T40: g_port[0].u_pcs_stage.rx_out_valid 370 um from the other PCS flops of port 0, 149 ps
+# behind their mean at signoff). Each flop later than the mean by more than late_ps leaves its leaf and
+# gets a buffer of its own beside it, fed from the nearest stop of its clock's pin trunks within reach.
+# The trunks lead the flops, so the buffer is then padded like a trunk's last buffer. Returns the flops as
+# {instance pin offset clock buffer}.
+proc clock_schedule_late_flops {clock_names late_ps reach_um master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  clock_schedule_estimate
+  set hung {}
+  foreach clock $clock_names {
+    set stops {}
+    foreach inst [$block getInsts] {
+      if {[string match clkpin_${clock}_* [$inst getName]]} {
+        lappend stops $inst
+      }
+    }
+    set mean [clock_schedule_mean_arrival $clock]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set lateness [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {[[$inst getMaster] isBlock] || $lateness <= $late_ps} continue
+      lassign [$inst getLocation] x y
+      set tap NULL
+      set nearest [expr {$reach_um * $dbu}]
+      foreach stop $stops {
+        lassign [$stop getLocation] stop_x stop_y
+        set distance [expr {abs($stop_x - $x) + abs($stop_y - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set tap [[$stop findITerm Y] getNet]
+        }
+      }
+      if {$tap eq "NULL"} continue
+      set name clklate_[$inst getName]
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $tap
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      lappend hung [list [$inst getName] [[$iterm getMTerm] getName] 0 $clock $name]
+      puts [format "clock_schedule: %s %.1f ps late, hung on %s" [$inst getName] $lateness [$tap getName]]
+    }
+  }
+  return $hung
+}
+
 # Pad each pin on a trunk of its own to its target
 # The trunks differ in length, so a pin whose trunk arrives early gets buffers in front of its trunk's
 # last buffer. Each round measures every pin, adds or takes away the stages that its error calls for,

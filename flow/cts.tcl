@@ -28,12 +28,10 @@ puts "cts: schedule $plan"
 set detached [clock_schedule_detach $plan]
 
 # Build the trees of the flops
-# The tree builder sizes its segments for clock wires on M5, which has about a third of the resistance
-# that the platform gives all layers. The placement estimate that times the trees and the schedule below
-# ignores this and gives clock nets the signal wire's resistance and capacitance: on a top tree (run
-# T18) the arrivals came out the same with M6's clock values as with M2's, and 94 ps earlier at the
-# band's root with M6's signal values.
-set_wire_rc -clock -layer M5
+# The tree builder and the placement estimate time clock wires with the values of the layer that the
+# level routes its clock nets on, which has about a third of the resistance that the platform gives all
+# layers.
+set_wire_rc -clock -layer $clock_wire_layer
 set tree_args {}
 if {[info exists cts_buffer_distance]} {
   lappend tree_args -distance_between_buffers $cts_buffer_distance
@@ -111,13 +109,21 @@ if {[info exists held_drivers]} {
   puts "cts: $clones driver clones after the tree builder"
 }
 set_propagated_clock [all_clocks]
+if {[info exists clock_trunk_ports]} {
+  # Buffer the long wires of the trees
+  repair_clock_nets -max_wire_length $clock_max_wire
+  detailed_placement
+}
+
+# Move far flops to nearer leaves
+# The move follows the wire repair, which would otherwise buffer the moved flops' nets on stale parasitics
+# and stop (EST-0104, run T35).
 if {[info exists cts_sink_reach_um]} {
   puts "cts: [clock_schedule_near_leaves $cts_sink_reach_um $cts_sink_max_fanout] flops moved to nearer leaves"
 }
+
+# Line the regions up
 if {[info exists clock_trunk_ports]} {
-  # Buffer the long wires from the trunks to the region roots, and line the regions up
-  repair_clock_nets -max_wire_length $clock_max_wire
-  detailed_placement
   foreach clock [array names made] {
     clock_schedule_balance_regions $clock $made($clock) $clock_region_tolerance_ps $clock_schedule_buffer 12
   }
@@ -130,6 +136,15 @@ puts "cts: trees built"
 # Lengthen a tree that is shorter than the lead of its scheduled pins
 clock_schedule_delay_roots $detached $clock_schedule_root_buffer $clock_schedule_stage_ps $pinned
 detailed_placement
+
+# Hang far flops on the pin trunks, and pad every trunk to its target
+if {[info exists clock_late_flop_clocks]} {
+  set late [clock_schedule_late_flops $clock_late_flop_clocks $clock_late_flop_ps $clock_schedule_reach_um \
+    $clock_schedule_buffer]
+  puts "cts: [llength $late] late flops hung on pin trunks"
+  set pinned [concat $pinned $late]
+  detailed_placement
+}
 clock_schedule_pad_pins $pinned $clock_schedule_root_buffer $clock_schedule_stage_ps
 
 # Hang the scheduled pins at their offsets
@@ -144,7 +159,7 @@ foreach entry $hung {
   set_dont_touch [get_nets [lindex $entry 4]_net]
   set_dont_touch [get_cells [lindex $entry 4]]
 }
-foreach buffer [get_cells -quiet {clkpin_* clkpad_*}] {
+foreach buffer [get_cells -quiet {clkpin_* clkpad_* clklate_*}] {
   set_dont_touch $buffer
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }

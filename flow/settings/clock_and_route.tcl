@@ -15,6 +15,9 @@ set clock_schedule_tolerance_ps 8
 set clock_schedule_reach_um 80
 set clock_schedule_root_buffer BUFx2_ASAP7_75t_L
 
+# Clock wire values for the tree and its estimate
+set clock_wire_layer M5
+
 # Hold is repaired with 10 ps to spare after the tree, because flat timing across the partition's edge
 # has read a few ps worse than the partition alone.
 set cts_setup_margin 0
