@@ -778,8 +778,9 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
        minimum-size frames, and two gaps held beyond the 511-frame offset reach, both NACKed within
        300 cycles once they come within reach
    * - ``+test=dr_replay +then=replay_gap``
-     - Long replays at one beat a cycle, the replay start rule with a bank-conflict slip. Then 150
-       replays of a 12-beat frame that meet a stream of two-beat frames, with no gap inside any frame
+     - Long replays at one beat a cycle, the replay start rule with a bank-conflict slip, and replays
+       of frames whose last beat holds each byte count from 1 to 31. Then 150 replays of a 12-beat
+       frame that meet a stream of two-beat frames, with no gap inside any frame
    * - ``+test=dr_cut +then=nack_queue``
      - Closing beats after a core reset in mid-frame, a ``sw_rx`` overflow cut. Then every port starts
        again at number 0 with twelve frames outstanding, and a NACK word of four numbers and its repeat

@@ -41,10 +41,12 @@ counts the hardened partition's wells but not its taps, and the partition's own 
 `signoff/pending` lists every miss with its figure. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
 
-The mutation check's survivors on P54: the full draw catches 27 of 30 (90%) and the control draw 20 of 20.
-The three left cannot be seen at the ports: the bitmap's write enable held at 1 writes only an all-zero
-mask, a counter's saturation flag needs 2^32 counted frames, and a replay FIFO entry whose gate clock is
-inverted captures the same held store data half a cycle earlier.
+The mutation check on the current RTL catches 29 of 30 in the full draw and 20 of 20 in the control draw.
+The one survivor forces bit 0 of `replay_bytes` to 1 in the comparison that sets bit 14 of a replay
+beat's tkeep (`14 <= replay_bytes`). For an even bound that comparison gives the same result either way,
+so no test can catch it, and the check's proof does not finish on the whole top. A Yosys SAT proof on the
+comparison alone shows the two equal for every `replay_bytes`. The same fault in every comparison of the
+port fails `dr_replay` on the channel's tkeep check of the replayed frame.
 
 RTL freeze: the RTL was frozen at commit 1628d15. The changes since then each have a reason from a
 report or a failing test: the pointer copies of the replay FIFO's head word (b95a212, the partition's
