@@ -3441,6 +3441,7 @@ module llr_tb;
   localparam int QUEUE_CASES = 2 * QUEUE_OFFSETS;
   localparam int QUEUE_REPLAY_CYCLES = 600;
   logic queue_missed [4][QUEUE_CASES];
+  logic overlap_missed [4][3];
 
   // PCS edges, counted from the next one, at which pcs_ctl_rx holds a word
   task automatic word_edges(input int n, input int count, output int edges [$]);
@@ -3515,6 +3516,45 @@ module llr_tb;
     cycles(20);
   endtask
 
+  // one NACK word whose second range names numbers of its first again, each to be replayed once
+  task automatic overlap_case(input int n, input logic [10:0] second, input int last, output logic missed);
+    logic [11:0] first;
+    logic [63:0] arrival;
+    logic [3:0][10:0] ranges;
+    int          lengths [$];
+    int          seen [$];
+    string       replayed;
+
+    // send frames of two and three beats
+    first = channel_stat[n].next_seq;
+    for (int i = 0; i < QUEUE_FRAMES; i++) lengths.push_back(64 + 32 * (i % 2));
+    send_lengths(n, lengths);
+    wait_line_idle(n, 20);
+    replays_seen[n].delete();
+
+    // name n to n+3, then the second range
+    ranges = '0;
+    ranges[0] = {9'd0, 2'd3};
+    ranges[1] = second;
+    inject(n, make_nack(first - 12'd1, 2, ranges), arrival);
+    cycles(QUEUE_REPLAY_CYCLES);
+
+    // compare the replays with n to n+last
+    foreach (replays_seen[n][i]) seen.push_back(int'(12'(replays_seen[n][i]) - first));
+    seen.sort();
+    missed = seen.size() != last + 1;
+    foreach (seen[i]) begin
+      if (!missed && seen[i] != i) missed = 1'b1;
+    end
+    replayed = seen.size() == 0 ? " none" : "";
+    foreach (seen[i]) replayed = {replayed, $sformatf(" n+%0d", seen[i])};
+    progress($sformatf("port %0d: n = %0d, second range {offset %0d, length %0d}, replayed%s", n, first,
+                       second[10:2], second[1:0] + 1, replayed));
+
+    inject(n, make_ack(first + 12'(QUEUE_FRAMES - 1)), arrival);
+    cycles(20);
+  endtask
+
   // every case on one port, brought up again so that numbering starts at 0
   task automatic queue_port(input int n);
     logic [15:0] replay;
@@ -3536,6 +3576,10 @@ module llr_tb;
       end
     end
 
+    for (int step = 1; step < 4; step++) begin
+      overlap_case(n, {9'(step), 2'd1}, (step + 1 > 3) ? step + 1 : 3, overlap_missed[n][step - 1]);
+    end
+
     expect_reg(n, 8'(n), REG_NACK_STALE, 32'd0, "NACK_STALE after NACKs of outstanding numbers only");
     hold_acks(n, 1'b0);
     set_timing(n, gap_setting[n], replay, ack);
@@ -3543,7 +3587,7 @@ module llr_tb;
 
   // replays of NACK words that arrive while earlier ones are still handed to the queue
   task automatic test_nack_queue();
-    progress("NACK words of four numbers, their repeats and a word of one more number, on every port");
+    progress("NACK words of four numbers, their repeats and a word of one more number, then words whose ranges overlap, on every port");
     fork
       queue_port(0);
       queue_port(1);
@@ -3563,6 +3607,15 @@ module llr_tb;
       if (ports != "") begin
         fail($sformatf("third word naming n+%0d %s: replays other than n to n+3 and n+%0d once each on port%s",
                        offset, spacing_text(idle), offset, ports));
+      end
+    end
+    for (int step = 1; step < 4; step++) begin
+      string ports;
+      ports = "";
+      for (int n = 0; n < 4; n++) if (overlap_missed[n][step - 1]) ports = {ports, $sformatf(" %0d", n)};
+      if (ports != "") begin
+        fail($sformatf("a second range from n+%0d over the first: replays other than n to n+%0d once each on port%s",
+                       step, (step + 1 > 3) ? step + 1 : 3, ports));
       end
     end
     drain(20000);
