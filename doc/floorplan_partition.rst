@@ -14,7 +14,7 @@ Size
 
 The core is sized from the synthesized netlist, so that cells and macros fill 54% of it. Scan flops,
 taps and repair buffers come on top of that figure. ``build/llr_port/floorplan.txt`` holds
-the figures of each run, and the table those of the run that the placement figures below come from.
+the figures of each run, and the table those of run P57, from which the placement figures below come too.
 
 .. list-table::
    :header-rows: 1
@@ -22,16 +22,16 @@ the figures of each run, and the table those of the run that the placement figur
 
    * - Item
      - Value
-   * - Cells (51,662, of which 13,695 flops)
-     - 7,594 um2
+   * - Cells (61,669, of which 13,878 flops)
+     - 8,787 um2
    * - Macros (two ``fakeram7_256x32``, one ``fakeregfile_64x64``)
      - 936 um2
    * - Core
-     - 125.712 x 125.820 um
+     - 134.190 x 134.190 um
    * - Die (1.08 um margin, four rows)
-     - 127.872 x 127.980 um
+     - 136.350 x 136.350 um
    * - Starting utilization
-     - 53.9%
+     - 54.0%
 
 The core is larger than the first estimate of 95 x 95 um because the partition holds about twice the
 flops that the estimate assumed. The replay FIFO (16 beats of 256 bits), the ``sw_rx`` FIFO and the tracker's delay
@@ -176,21 +176,21 @@ repair also sees the shift paths.
    * - Figure after placement
      - Value
    * - Cells (scan flops, taps and buffers included)
-     - 54,007
+     - 65,355
    * - Cell area
-     - 9,009 um2
+     - 10,355 um2
    * - Utilization (cells, taps and macros over the core)
-     - 62.9%
+     - 62.7%
    * - SLVT cells
-     - 4.1%
+     - 5.5%
    * - Setup WNS and TNS at SS
-     - -1.6 ps and -1.6 ps
+     - -6.3 ps and -31.8 ps
    * - Hold WNS at FF, ideal clocks
-     - -1.4 ps (not repaired before the tree)
+     - -2.6 ps (not repaired before the tree)
 
 The figures are estimates, because the SRAM paths rest on the macros' typical-only views and the wires
 on the placement's parasitics estimate. Scan flops, taps and repair buffers took the utilization from
-54% to 63%. Setup repair at placement swaps about 35 cells to a faster threshold voltage and upsizes 8.
+54% to 63%.
 
 Scan chains
 -----------

@@ -33,9 +33,9 @@ Macro origins are placed on a grid of 0.432 x 2.16 um, the smallest grid common 
 (0.054 x 0.27 um) and to the M4 and M5 tracks (0.048 um), so that the abstract's pins and the banks'
 pins lie on the top's own tracks. Core and die differ by 1.08 um, four rows and 20 sites.
 
-The figures below were computed with the abstract of the placed partition, 127.872 x 127.98 um (the
-specification's first estimate was 95 x 95 um). The flow recomputes them whenever the abstract changes,
-and ``build/llr_top/floorplan.txt`` holds the figures of the last run.
+The figures below were computed in run T41 with the abstract of the routed partition P57, 136.35 x
+136.35 um (the specification's first estimate was 95 x 95 um). The flow recomputes them whenever the
+abstract changes, and ``build/llr_top/floorplan.txt`` holds the figures of the last run.
 
 .. list-table::
    :header-rows: 1
@@ -45,31 +45,31 @@ and ``build/llr_top/floorplan.txt`` holds the figures of the last run.
      - Size (um)
      - Derivation
    * - Partition
-     - 127.872 x 127.98
+     - 136.35 x 136.35
      - The abstract's size
    * - Partition column
-     - 127.872 x 536.22
-     - Pitch 136.08 (127.98 + 8, rounded up to 2.16), so each channel is 8.1
+     - 136.35 x 570.51
+     - Pitch 144.72 (136.35 + 8, rounded up to 2.16), so each channel is 8.37
    * - Upper arm
-     - 257.85 x 550.53
-     - Width: switch strip 9.936, partition 127.872, top channel 120.042. Height: the column plus
-       8.1 below and 6.21 above it
+     - 266.328 x 584.82
+     - Width: switch strip 9.936, partition 136.35, top channel 120.042. Height: the column plus
+       14.31 at its ends
    * - Bank pair
-     - 78.5 to 79.4 x 84
-     - Two banks of 33.25 x 84 with their pin edges facing a channel of 12 to 12.9 um, the left bank
-       MY and the right bank R0
+     - 78.6 x 84
+     - Two banks of 33.25 x 84 with their pin edges facing a channel of 12.1 um, the left bank MY and
+       the right bank R0
    * - Band
-     - 393.336 x 207.9
-     - Pairs at a pitch of 98.279 (about 19.8 um apart). Height: 6.48 below, two rows at a pitch of
-       97.2, and 20.2 above the upper row
+     - 402.84 x 207.9
+     - Pairs at a pitch of 101.088 to 101.52 (about 23 um apart), snapped to the macro grid. Height:
+       6.48 below, two rows at a pitch of 97.2, and 20.2 above the upper row
    * - Notch
-     - 135.486 x 550.53
+     - 136.512 x 584.82
      - Die width less arm width, by the arm's height. 25.0% of the bounding box
    * - Bounding box
-     - 393.336 x 758.43
+     - 402.84 x 792.72
      - Band height plus arm height
 
-The notch's corner is at (257.85, 207.9) um. The notch is a hard placement blockage and a routing
+The notch's corner is at (266.328, 207.9) um. The notch is a hard placement blockage and a routing
 obstruction on every routing and cut layer, and its rows are removed, so that no cell, wire or supply
 strap of the top enters it. The row just below the notch is also removed where it runs under the
 notch, because its upper rail lies on the notch's edge and would be cut by the obstruction. The rows
@@ -290,7 +290,7 @@ Bits 35 to 0 of the scan ports are the partitions' chains and pass through the t
 The top holds few cells for its area, so its utilization is low. Its cells gather by the pins and
 macros that they connect, and the top is limited by routing, not by placement.
 
-The last placement gave these figures (``build/llr_top/place.txt``, timing in
+The placement of run T41 gave these figures (``build/llr_top/place.txt``, timing in
 ``build/llr_top/place_timing.txt``, a picture in ``build/llr_top/place.png``):
 
 .. list-table::
@@ -300,25 +300,18 @@ The last placement gave these figures (``build/llr_top/place.txt``, timing in
    * - Figure
      - Value
    * - Die
-     - 393.336 x 758.43 um, notch 135.486 x 550.53 um (25.0%)
+     - 402.84 x 792.72 um, notch 136.512 x 584.82 um (25.0%)
    * - Cells
-     - 74,600, of which 11,720 are taps and end caps
+     - 81,255
    * - Cell area
-     - 7,613 um², 7.7% of the row area
+     - 8,245.8 um², 7.8% of the row area
    * - Scan chains of the top
-     - 4 of 2,069 flops on ``core_clk``, 1 of 132 flops on each PCS clock
+     - 4 on ``core_clk``, 1 on each PCS clock
    * - Setup at SS, ideal clocks
-     - WNS -241.5 ps, TNS -1,051 ps (estimate)
-   * - Setup at SS, functional paths
-     - Worst slack +54.7 ps (estimate)
+     - WNS +98.8 ps, TNS 0 (estimate)
 
-The timing rests on the partition's timing model from its placed database and on the banks'
-typical-only views, so it is an estimate. Every failing path is a scan shift path across the die. The
-worst runs from ``scan_in[36]`` on the left edge of the band to the first flop of its chain beside
-``u_port0``, since the serpentine starts each clock's order at the top left corner of the core. The
-partitions' chains fail by up to 117 ps between their pins on the band's edge and ``u_port0`` and
-``u_port1``. The worst functional paths end at the bank controllers' queue address registers, about
-15 gates and 3 repair buffers after a flop. Global routing and the clock tree have not been run yet.
+The timing rests on the partition's timing model from its routed database (P57) and on the banks'
+typical-only views, so it is an estimate.
 
 Floorplan check
 ---------------

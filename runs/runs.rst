@@ -1193,3 +1193,13 @@ where the stage reached has none yet. The records named in the last column give 
      - 5
      - 7,836.1
      - the top on P54 with the flow of e1690f6 (the tree stage's hold repair on the kit's hold buffers at this level too); tree -14.1 / -51.4 / -16.6 ps, global route -39.9 / -375.7 / -49.3 ps with no overflow, detailed route 20,028 to 5 markers in 8 passes (51 min); figures of signoff's whole run, SIGNOFF FAIL with 22 checks passed (lvs on the n-well 'tool:' row and a stale row, record on hold); flat across both levels -82.3 / -20.5 ps at slow, -54.8 ps hold at fast; record "Top: laid out and signed off on the partition with the kit's hold cells"
+   * - P57
+     - llr_port
+     - signoff
+     - -29.6
+     - -750.2
+     - -81.5
+     - 6
+     - 193
+     - 11,012.4
+     - the RTL with the replay queue that judges a NACK word's numbers at once (9575cbc), memory bits under their RTL names (7ac460d), the clock schedule's timed tries (96d5e1b): 61,669 cells synthesized, core 134.2 um a side; tree -0.7 / -1.1 / 9.7 ps with the scheduled pins within 4.2 ps, global route -22.0 / -1,604.6 ps, detailed route 37,324 to 193 markers in 31 passes (2 h 17 min), all above the odd index macro's upper right corner, with 23 LVS shorts there; figures of signoff's whole run, SIGNOFF FAIL with 19 checks passed; record "Both levels on the mended replay queue: the partition's index macro corner and the top's clock trunks"
