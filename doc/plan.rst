@@ -795,7 +795,8 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
        again at number 0 with twelve frames outstanding, and a NACK word of four numbers and its repeat
        arrive on consecutive PCS cycles, followed by a word of one more number (offset 4 to 11) on the
        next PCS cycle or one later. All five numbers must replay once each within 600 cycles. Then
-       NACK words whose second range names numbers of the first again, each number replayed once
+       NACK words whose second range names numbers of the first again, and words of four overlapping ranges
+       of four sent four times with the ranges in turned orders, each number replayed once
 
 The workload run prints two figures, which are the goals of sign-off:
 

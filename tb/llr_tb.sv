@@ -3441,7 +3441,8 @@ module llr_tb;
   localparam int QUEUE_CASES = 2 * QUEUE_OFFSETS;
   localparam int QUEUE_REPLAY_CYCLES = 600;
   logic queue_missed [4][QUEUE_CASES];
-  logic overlap_missed [4][3];
+  localparam int OVERLAP_BASES = 6;
+  logic overlap_missed [4][3 + OVERLAP_BASES];
 
   // PCS edges, counted from the next one, at which pcs_ctl_rx holds a word
   task automatic word_edges(input int n, input int count, output int edges [$]);
@@ -3516,14 +3517,15 @@ module llr_tb;
     cycles(20);
   endtask
 
-  // one NACK word whose second range names numbers of its first again, each to be replayed once
-  task automatic overlap_case(input int n, input logic [10:0] second, input int last, output logic missed);
+  // NACK words whose ranges name numbers of earlier ranges again, each number to be replayed once
+  task automatic overlap_case(input int n, input int count, input logic [3:0][10:0] ranges, input int low,
+                              input int last, output logic missed);
     logic [11:0] first;
     logic [63:0] arrival;
-    logic [3:0][10:0] ranges;
     int          lengths [$];
     int          seen [$];
     string       replayed;
+    string       named;
 
     // send frames of two and three beats
     first = channel_stat[n].next_seq;
@@ -3532,24 +3534,27 @@ module llr_tb;
     wait_line_idle(n, 20);
     replays_seen[n].delete();
 
-    // name n to n+3, then the second range
-    ranges = '0;
-    ranges[0] = {9'd0, 2'd3};
-    ranges[1] = second;
-    inject(n, make_nack(first - 12'd1, 2, ranges), arrival);
+    // offer the word, then the same ranges in turned orders, as the partner's repeats and later words
+    for (int turn = 0; turn < count; turn++) begin
+      logic [3:0][10:0] turned;
+      for (int r = 0; r < count; r++) turned[r] = ranges[(r + turn) % count];
+      for (int r = count; r < 4; r++) turned[r] = '0;
+      inject(n, make_nack(first - 12'd1, count, turned), arrival);
+    end
     cycles(QUEUE_REPLAY_CYCLES);
 
-    // compare the replays with n to n+last
+    // compare the replays with n+low to n+last
     foreach (replays_seen[n][i]) seen.push_back(int'(12'(replays_seen[n][i]) - first));
     seen.sort();
-    missed = seen.size() != last + 1;
+    missed = seen.size() != last - low + 1;
     foreach (seen[i]) begin
-      if (!missed && seen[i] != i) missed = 1'b1;
+      if (!missed && seen[i] != low + i) missed = 1'b1;
     end
     replayed = seen.size() == 0 ? " none" : "";
     foreach (seen[i]) replayed = {replayed, $sformatf(" n+%0d", seen[i])};
-    progress($sformatf("port %0d: n = %0d, second range {offset %0d, length %0d}, replayed%s", n, first,
-                       second[10:2], second[1:0] + 1, replayed));
+    named = "";
+    for (int r = 0; r < count; r++) named = {named, $sformatf(" {%0d, %0d}", ranges[r][10:2], ranges[r][1:0] + 1)};
+    progress($sformatf("port %0d: n = %0d, ranges%s, replayed%s", n, first, named, replayed));
 
     inject(n, make_ack(first + 12'(QUEUE_FRAMES - 1)), arrival);
     cycles(20);
@@ -3577,7 +3582,12 @@ module llr_tb;
     end
 
     for (int step = 1; step < 4; step++) begin
-      overlap_case(n, {9'(step), 2'd1}, (step + 1 > 3) ? step + 1 : 3, overlap_missed[n][step - 1]);
+      overlap_case(n, 2, {22'd0, 9'(step), 2'd1, 9'd0, 2'd3}, 0, (step + 1 > 3) ? step + 1 : 3,
+                   overlap_missed[n][step - 1]);
+    end
+    for (int base = 0; base < OVERLAP_BASES; base++) begin
+      overlap_case(n, 4, {9'(base + 3), 2'd3, 9'(base + 2), 2'd3, 9'(base + 1), 2'd3, 9'(base), 2'd3}, base, base + 6,
+                   overlap_missed[n][3 + base]);
     end
 
     expect_reg(n, 8'(n), REG_NACK_STALE, 32'd0, "NACK_STALE after NACKs of outstanding numbers only");
@@ -3609,13 +3619,16 @@ module llr_tb;
                        offset, spacing_text(idle), offset, ports));
       end
     end
-    for (int step = 1; step < 4; step++) begin
+    for (int c = 0; c < 3 + OVERLAP_BASES; c++) begin
       string ports;
       ports = "";
-      for (int n = 0; n < 4; n++) if (overlap_missed[n][step - 1]) ports = {ports, $sformatf(" %0d", n)};
-      if (ports != "") begin
+      for (int n = 0; n < 4; n++) if (overlap_missed[n][c]) ports = {ports, $sformatf(" %0d", n)};
+      if (ports != "" && c < 3) begin
         fail($sformatf("a second range from n+%0d over the first: replays other than n to n+%0d once each on port%s",
-                       step, (step + 1 > 3) ? step + 1 : 3, ports));
+                       c + 1, (c + 2 > 3) ? c + 2 : 3, ports));
+      end else if (ports != "") begin
+        fail($sformatf("four ranges of four from n+%0d, each over the one before: replays other than n+%0d to n+%0d once each on port%s",
+                       c - 3, c - 3, c + 3, ports));
       end
     end
     drain(20000);
