@@ -16,71 +16,76 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**. Both levels are laid out and signed off on the current RTL: the
-partition as run P54 and the top as run T40 on it, with the flow of commit e1690f6. Four RTL faults
-were mended before these layouts, each with a bench test that fails on the RTL before its mend:
-control words lost when NACK words come back to back, gaps inside a replay frame on `mac_tx`, a
-configuration command answered late behind data that the MAC holds, and the ring tail stalled by ACKs
-every second cycle. The crossing exceptions end at the synchronizers' D pins, so the first stages'
-scan inputs are timed, and the hold-buffer check does not judge a level whose hold is open.
+The design is **not signed off**. The partition is laid out and signed off on the current RTL as run
+P57. The top's last signed-off layout, T40, stands on the earlier partition P54 and the RTL before the
+replay queue mend, and the pending list keeps its figures until the top on P57 (T41) is signed off.
 
-The partition's first layout on the mended RTL (P46) overflowed its global route beside the `mac_rx`
-pins, where hold buffers stood in chains of four on every MAC receive input. Hold repair now uses the
-kit's hold cells (`HB1xp67` to `HB4xp67`), which give more delay a cell, and the same placement routed
-with no overflow and one route marker (record "Partition: hold buffers crowd the MAC receive pins, and
-the kit's hold cells relieve them"). The top on it is in the record "Top: laid out and signed off on the
-partition with the kit's hold cells".
+The replay scheduler judges every outstanding number of a NACK word in one cycle and queues the new ones in the next, so a number is dropped only when it is
+already queued, its replay window is open, its frame was freed or the queue is full; the bench's
+`nack_queue` run shows it with a NACK word, its repeat and a word for another gap on consecutive PCS
+cycles, and with words whose ranges overlap. The synthesis keeps every memory bit under its RTL name,
+so the partition's `rtl` check proves the netlist. The clock schedule tries the taps nearest each SRAM
+clock pin with three buffer sizes, which put the partition's scheduled pins within 8.6 ps of their plan.
 
-On these layouts the partition's `signoff run` ends in SIGNOFF FAIL (22 passed in its last whole run,
-with `--record`), and the top's in SIGNOFF FAIL (22 passed). The open items are setup, hold, slew, a
-few route markers, the top's clock skew and PCS clock pins, the top's M4.W.3 shapes and the
-partition's `rtl` check. That check pairs the PCS receive crossing's memory bits by name, and the
-synthesized netlist appears to have renumbered them after dropping three constant bits. `equiv`
-(netlist against synthesis) passes. The n-well item of the top's LVS stays a 'tool:' row: the command
-counts the hardened partition's wells but not its taps, and the partition's own well check stands in.
-`signoff/pending` lists every miss with its figure. Figures that rest on the SRAMs' typical-only
-Liberty are estimates.
+P57 leaves 193 route markers, 23 LVS shorts and a few DRC shapes in one spot of about 2 x 4 um above the
+upper right corner of the mirrored odd index macro, where its read data nets leave among replay FIFO
+clock leaves. Its hold (-81.5 ps at FF) is a scan chain step into a replay FIFO entry whose gated clock
+comes late, and the same late entry clocks give a core clock skew of 165.0 ps. Both are worse than on
+the previous layout (P54, on the RTL before the queue mend). The record "Both levels on the mended
+replay queue: the partition's index macro corner and the top's clock trunks" gives the figures and the
+fixes left for the next layout.
 
-The mutation check on the current RTL catches 29 of 30 in the full draw and 20 of 20 in the control draw.
-The one survivor forces bit 0 of `replay_bytes` to 1 in the comparison that sets bit 14 of a replay
-beat's tkeep (`14 <= replay_bytes`). For an even bound that comparison gives the same result either way,
-so no test can catch it, and the check's proof does not finish on the whole top. A Yosys SAT proof on the
-comparison alone shows the two equal for every `replay_bytes`. The same fault in every comparison of the
-port fails `dr_replay` on the channel's tkeep check of the replayed frame.
+The n-well item of the top's LVS stays a 'tool:' row: the command counts the hardened partition's wells
+but not its taps, and the partition's own well check stands in. `signoff/pending` lists every miss with
+its figure. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+
+The partition's mutation check on P57's RTL caught 25 of 30 (83.3%, limit 85%) in its whole run. Three
+survivors are known and cannot be seen at the ports (a counter's saturation flag that needs 2^32
+frames, a replay FIFO entry whose inverted gate clock captures the same held data, the bitmap's write
+enable at 1, which writes an all-zero mask). The fourth sat in the scheduler's check for a number that
+two ranges of one word name. The `nack_queue` run then gained words with overlapping ranges, and a
+second mutation run still counted that mutant and a new draw's one in the scheduler's compare with held
+numbers, so the run gained words of four overlapping ranges sent in turned orders. The
+top's mutation check on the same RTL caught 29 of 30 and 20 of 20 in its control draw; its one
+survivor forces bit 0 of `replay_bytes` to 1 in the comparison that sets bit 14 of a replay beat's
+tkeep (`14 <= replay_bytes`), which gives the same result for an even bound, as a Yosys SAT proof on
+that comparison shows.
 
 RTL freeze: the RTL was frozen at commit 1628d15. The changes since then each have a reason from a
 report or a failing test: the pointer copies of the replay FIFO's head word (b95a212, the partition's
-setup report), the simulation-only wait of their assertion (b4e1eeb, the top's gate-level bench), and
-the four mends above (merge commits 9060a7b, 54035dd and 21c88e1, with the bench tests of c1d7558 and
-the later bench commits).
+setup report), the simulation-only wait of their assertion (b4e1eeb, the top's gate-level bench), four
+mends with their bench tests (merge commits 9060a7b, 54035dd and 21c88e1), and the replay queue that
+takes every number of a NACK word (9575cbc, with the `nack_queue` test of e73a811, which fails on the
+RTL before it).
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -20.9 ps in signoff on the routed partition, 76 endpoints (P54); top: -60.5 ps in signoff on the routed top, 19 endpoints (T40); flat across both levels -82.3 ps (T40 with P54) | signoff, `make flat-timing`, estimates |
-| Hold at SS and FF | partition: -27.9 ps at SS, -25.0 ps at FF in signoff (P54), store read data into replay FIFO entries; top: -18.5 ps at SS, -74.1 ps at FF (T40), at FF on the partitions' PCS chain inputs; flat -20.5 ps at slow and -54.8 ps at fast | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 355.7 ps mean, 395.7 ps latest, skew 72.7 ps at SS (P54); top: 643.4 ps mean, 699.0 ps latest, skew 111.8 ps at SS, flat through both levels (T40 with P54) | `make clock-tree` on signoff's extraction |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: index macros within 10.7 ps, the bitmap's read clock -107.5 ps against -80 ps (P54); top: the 16 banks within 17.9 ps of -100 ps; the partitions' core clock pins of u_port1 to u_port3 39.0 to 53.8 ps late, the PCS clock pins of u_port0 and u_port1 111.0 and 90.6 ps late and u_port3's 28.9 ps early (T40) | own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 6.04%, 5,906 buffers, on P54's final database, hold open by 27.9 ps; top: 2.31%, 1,775 buffers, on T40's, hold open by 54.8 ps flat | `make hold-buffers-port hold-buffers-top` after `make flat-timing` |
-| SLVT at most 28% of cells | partition: 4.38% (P54); top: 1.51% (T40) | `make slvt-port slvt-top` |
-| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.58% (P54, estimate); top: 1.76% (T40, estimate) | signoff ir |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -29.6 ps in signoff on the routed partition, 102 endpoints (P57); top: -60.5 ps, 19 endpoints (T40, on P54 and the earlier RTL); flat across both levels -82.3 ps (T40 with P54) | signoff, `make flat-timing`, estimates |
+| Hold at SS and FF | partition: -80.7 ps at SS, -81.5 ps at FF in signoff (P57), a scan chain step into a replay FIFO entry with a late gated clock; top: -18.5 ps at SS, -74.1 ps at FF (T40); flat -20.5 ps at slow and -54.8 ps at fast (T40 with P54) | signoff, `make flat-timing`, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 357.9 ps mean, 478.9 ps latest, skew 165.0 ps at SS (P57); top: 643.4 ps mean, 699.0 ps latest, skew 111.8 ps at SS, flat through both levels (T40 with P54) | `make clock-tree` on signoff's extraction |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: all three macro groups within 8.6 ps of -80 ps and 0 ps (P57); top: the 16 banks within 17.9 ps of -100 ps; the partitions' core clock pins of u_port1 to u_port3 39.0 to 53.8 ps late, the PCS clock pins of u_port0 and u_port1 111.0 and 90.6 ps late and u_port3's 28.9 ps early (T40) | own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 4.75%, 5,128 buffers, on P57's final database, hold open by 81.5 ps; top: 2.31%, 1,775 buffers, on T40's, hold open by 54.8 ps flat | `make hold-buffers-port hold-buffers-top` after `make flat-timing` |
+| SLVT at most 28% of cells | partition: 5.55% (P57); top: 1.51% (T40) | `make slvt-port slvt-top` |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.57% (P57, estimate); top: 1.76% (T40, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL and on the top's netlist (T40) | `make xcheck`, `make xcheck-netlist` |
-| Scan shift through every chain | passes: the partition's 9 chains (P54), the top's 44 with the partition's (T40) | `make scan-port scan-top` |
-| Partition about 25,000 cells, top about 16,000 | partition 53,196 synthesized (13,863 flops); top 28,047 (8,804 flops) | synthesis, signoff size |
+| Scan shift through every chain | passes: the partition's 9 chains (P57), the top's 44 with the partition's (T40) | `make scan-port scan-top` |
+| Partition about 25,000 cells, top about 16,000 | partition 61,669 synthesized (13,878 flops); top 27,955 (8,788 flops) | synthesis, signoff size |
 
 Measured outline of each level:
 
 | Level | Die (um) | Core (um) | Notes |
 |---|---|---|---|
-| `llr_port` | 129.438 x 129.600 | 127.278 x 127.440 | 53.9% starting utilization (P54) |
-| `llr_top` | 394.902 x 766.530 | | L shape: notch of 135.486 x 558.630 um at the upper right, 25.0% of the die (T40, on P54's outline) |
+| `llr_port` | 136.350 x 136.350 | 134.190 x 134.190 | 54.0% starting utilization (P57) |
+| `llr_top` | 402.840 x 792.720 | | L shape: notch of 136.512 x 584.820 um at the upper right, 25.0% of the die (T41 floorplan, on P57's outline) |
 
 The partition is about twice the planned size. It holds about 13,900 flops against the plan's 6,600:
 the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256 bits
 wide. `GAP_TIMERS` is at its planned 16; the timers are a few hundred cells, so no value from 8 to 32
-brings the partition near 25,000. Its core is therefore 127 x 127 um, not 95 x 95 um, and the top's
-outline grew with it.
+brings the partition near 25,000. The replay scheduler's judgement of a whole NACK word in one cycle
+adds about 7,900 cells. Its core is therefore 134 x 134 um, not 95 x 95 um, and the top's outline grew
+with it.
 
 ## Tools
 
