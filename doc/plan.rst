@@ -796,7 +796,9 @@ than the RTL's author. Each run is selected by a plusarg and ends with ``BENCH P
        arrive on consecutive PCS cycles, followed by a word of one more number (offset 4 to 11) on the
        next PCS cycle or one later. All five numbers must replay once each within 600 cycles. Then
        NACK words whose second range names numbers of the first again, and words of four overlapping ranges
-       of four sent four times with the ranges in turned orders, each number replayed once
+       of four sent four times with the ranges in turned orders, each number replayed once. Last, two
+       ranges of one word that share numbers only with each other, for every pair of range places,
+       every shift from -3 to 3 and both alignments, each followed by its turned repeats
 
 The workload run prints two figures, which are the goals of sign-off:
 

@@ -3560,6 +3560,95 @@ module llr_tb;
     cycles(20);
   endtask
 
+  // two ranges of one NACK word that share numbers only with each other, shifted by -3 to 3
+  // Each shared number is then found by one compare alone, so a fault in any step pair of any two range
+  // places shows as a second replay. The partner's repeats follow at once and 40 cycles later, with the
+  // ranges turned, to meet the numbers while queued, being read and inside their replay windows.
+  localparam int PAIR_FRAMES = 20;
+  localparam int PAIR_CASES = 6 * 7 * 2;
+  logic pair_missed [4][PAIR_CASES];
+
+  task automatic pair_case(input int n, input logic [11:0] first, input int earlier, input int later,
+                           input int shift, input int align, output logic missed);
+    logic [63:0] arrival;
+    logic [3:0][10:0] ranges;
+    logic        expected [PAIR_FRAMES];
+    int          replays [PAIR_FRAMES];
+    int          count;
+
+    // place the two ranges, and the others on one number apart from them
+    // At most eight numbers are named, so the queue never fills.
+    count = later + 1;
+    ranges = '0;
+    foreach (expected[i]) expected[i] = 1'b0;
+    for (int r = 0; r < count; r++) begin
+      int offset;
+      if (r == earlier || r == later) begin
+        offset = (r == earlier) ? 8 + align : 8 + align + shift;
+        ranges[r] = {9'(offset), 2'd3};
+        for (int k = 0; k < 4; k++) expected[offset + k] = 1'b1;
+      end else begin
+        ranges[r] = {9'd16, 2'd0};
+        expected[16] = 1'b1;
+      end
+    end
+
+    // offer the word and its turned repeats
+    replays_seen[n].delete();
+    inject(n, make_nack(first - 12'd1, count, ranges), arrival);
+    for (int repeat_index = 1; repeat_index < 3; repeat_index++) begin
+      logic [3:0][10:0] turned;
+      if (repeat_index == 2) cycles(40);
+      turned = '0;
+      for (int r = 0; r < count; r++) turned[r] = ranges[(r + repeat_index) % count];
+      inject(n, make_nack(first - 12'd1, count, turned), arrival);
+    end
+    cycles(250);
+
+    // each named number once
+    foreach (replays[i]) replays[i] = 0;
+    missed = 1'b0;
+    foreach (replays_seen[n][i]) begin
+      int index;
+      index = int'(12'(replays_seen[n][i]) - first);
+      if (index < 0 || index >= PAIR_FRAMES) missed = 1'b1;
+      else replays[index]++;
+    end
+    foreach (expected[i]) begin
+      if (replays[i] != int'(expected[i])) missed = 1'b1;
+    end
+    if (missed) begin
+      progress($sformatf("port %0d: ranges %0d and %0d shifted by %0d at alignment %0d, replays other than once each",
+                         n, earlier, later, shift, align));
+    end
+  endtask
+
+  // every pair of range places, every shift and both alignments, on one set of outstanding frames
+  task automatic pair_port(input int n);
+    logic [11:0] first;
+    logic [63:0] arrival;
+    int          lengths [$];
+    int          index;
+    first = channel_stat[n].next_seq;
+    for (int i = 0; i < PAIR_FRAMES; i++) lengths.push_back(64 + 32 * (i % 2));
+    send_lengths(n, lengths);
+    wait_line_idle(n, 20);
+    index = 0;
+    for (int later = 1; later < 4; later++) begin
+      for (int earlier = 0; earlier < later; earlier++) begin
+        for (int shift = -3; shift <= 3; shift++) begin
+          for (int align = 0; align < 2; align++) begin
+            pair_case(n, first, earlier, later, shift, align, pair_missed[n][index]);
+            index++;
+          end
+        end
+      end
+    end
+    progress($sformatf("port %0d: %0d cases of two ranges that share numbers", n, index));
+    inject(n, make_ack(first + 12'(PAIR_FRAMES - 1)), arrival);
+    cycles(20);
+  endtask
+
   // every case on one port, brought up again so that numbering starts at 0
   task automatic queue_port(input int n);
     logic [15:0] replay;
@@ -3589,6 +3678,8 @@ module llr_tb;
       overlap_case(n, 4, {9'(base + 3), 2'd3, 9'(base + 2), 2'd3, 9'(base + 1), 2'd3, 9'(base), 2'd3}, base, base + 6,
                    overlap_missed[n][3 + base]);
     end
+
+    pair_port(n);
 
     expect_reg(n, 8'(n), REG_NACK_STALE, 32'd0, "NACK_STALE after NACKs of outstanding numbers only");
     hold_acks(n, 1'b0);
@@ -3629,6 +3720,14 @@ module llr_tb;
       end else if (ports != "") begin
         fail($sformatf("four ranges of four from n+%0d, each over the one before: replays other than n+%0d to n+%0d once each on port%s",
                        c - 3, c - 3, c + 3, ports));
+      end
+    end
+    for (int c = 0; c < PAIR_CASES; c++) begin
+      string ports;
+      ports = "";
+      for (int n = 0; n < 4; n++) if (pair_missed[n][c]) ports = {ports, $sformatf(" %0d", n)};
+      if (ports != "") begin
+        fail($sformatf("two ranges sharing numbers, case %0d: replays other than once each on port%s", c, ports));
       end
     end
     drain(20000);
