@@ -88,11 +88,17 @@ check for a number that two ranges of one NACK word name, is new with the RTL. T
 ``nack_queue`` run then gained NACK words whose second range repeats numbers of the first. With that
 check mutated by hand in every use, in a copy of the RTL, port 0 to 3 replay n+1 twice and the run fails;
 the RTL passes. A second mutation run on the partition still counted survivor 26 (the signoff mutant
-sits in one pair of ranges only) and drew another, survivor 28: bit 11 of a range start stuck at 1 in
+sits in one pair of ranges only) and counted another, survivor 28: bit 11 of a range start stuck at 1 in
 the compare with one held number. The run then gained words of four overlapping ranges, sent four times
 with the ranges in turned orders at six alignments, so that every pair of ranges and every range
-position meets numbers that are queued or replaying. ``record`` failed on the figures that the new RTL
-changed (cells, areas, excepted endpoints, hold).
+position meets numbers that are queued or replaying. A third run still counted both; in those words each
+shared number is also found by another pair of ranges, which can hide a fault in one. The run last gained words of two ranges that
+share numbers only with each other, for every pair of range places, every shift from -3 to 3 and both
+alignments, each with turned repeats, so that one compare alone finds each shared number. The mutation
+check on the partition then caught 27 of 30 (90%) and 20 of 20 in its control draw, with the three
+known survivors, and its pending row was removed. ``record`` failed on the figures that the new RTL
+changed (cells, areas, excepted endpoints, hold); a record run of size, placement, exceptions,
+parasitics and slack renewed them in ``runs/signoff.csv``, but not the wire length and power figures.
 
 Scan shift passes through the 9 chains, SLVT is 5.55%.
 

@@ -39,14 +39,15 @@ The n-well item of the top's LVS stays a 'tool:' row: the command counts the har
 but not its taps, and the partition's own well check stands in. `signoff/pending` lists every miss with
 its figure. Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
-The partition's mutation check on P57's RTL caught 25 of 30 (83.3%, limit 85%) in its whole run. Three
-survivors are known and cannot be seen at the ports (a counter's saturation flag that needs 2^32
-frames, a replay FIFO entry whose inverted gate clock captures the same held data, the bitmap's write
-enable at 1, which writes an all-zero mask). The fourth sat in the scheduler's check for a number that
-two ranges of one word name. The `nack_queue` run then gained words with overlapping ranges, and a
-second mutation run still counted that mutant and a new draw's one in the scheduler's compare with held
-numbers, so the run gained words of four overlapping ranges sent in turned orders. The
-top's mutation check on the same RTL caught 29 of 30 and 20 of 20 in its control draw; its one
+The partition's mutation check on the current RTL and bench catches 27 of 30 (90%, limit 85%). In
+P57's whole run it caught 25: two survivors sat in the scheduler's new compares (a step pair of the
+check for a number that two ranges of a word name, and a start bit in the compare with a held number).
+The `nack_queue` run then gained words of two ranges that share numbers only with each other, for every
+pair of range places, shift and alignment, each with turned repeats, which catch both. The three left
+cannot be seen at the ports: a counter's saturation flag needs 2^32 frames, a replay FIFO entry whose
+inverted gate clock captures the same held data, and the bitmap's write enable at 1 writes an all-zero
+mask. The control draw catches 20 of 20. The top's mutation check, on the same RTL before the newest
+bench runs, caught 29 of 30 and 20 of 20 in its control draw; its one
 survivor forces bit 0 of `replay_bytes` to 1 in the comparison that sets bit 14 of a replay beat's
 tkeep (`14 <= replay_bytes`), which gives the same result for an even bound, as a Yosys SAT proof on
 that comparison shows.
