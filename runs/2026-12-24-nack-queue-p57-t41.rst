@@ -104,3 +104,99 @@ Scan shift passes through the 9 chains, SLVT is 5.55%.
 
 Not run or not checked: a partition layout with the hotspot mended; a trace of the late FIFO entry
 clocks on the extraction.
+
+Top
+---
+
+T41 places P57 four times. The partition's larger outline takes the die from 394.902 x 766.530 um to
+402.840 x 792.720 um, with the notch at 25.0%. The top's clock nets above the leaves now route on M6
+and M7, the trunk stops stand every 50 um, clock wires over 60 um are buffered, and PCS flops far
+behind their clock's mean hang on the pin trunks (one did). On T40's placement these changes had
+brought u_port0's PCS clock pin from 42.7 ps late to 3.8 ps early at the global route, and the clock
+pins over the slew limit at TT from 144 to 24, with the core clock pins 13.8 to 39.8 ps late.
+
+The tree stage read -46.2 / -457.8 ps of setup and -22.5 ps of hold, with every scheduled pin within
+10.0 ps. The global route had no overflow and read -66.3 / -812.1 / -12.5 ps. The detailed route went
+from 18,477 markers to 2 in 9 passes (64 min)::
+
+   18,477  3,492  2,678  136  21  12  11  11  2
+
+The ECO stage found setup -89.2 ps, hold -30.9 ps and 945 slew misses on its extraction. Its repair
+inserted 699 slew buffers, 2 setup buffers and 124 hold buffers, but the route of the 814 changed nets
+stood at 18,523 markers after its first pass, as many as the first route had, so it was stopped and
+the repair switched off again; T41 keeps its routed database.
+
+The flat clock tree check on the route stage's extraction (top) and signoff's (P57), at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - T40 on P54 (signoff's extraction)
+     - T41 on P57 (route stage's extraction)
+   * - PCS clock pins against their plan (T40 -105.9 ps, T41 -107.1 ps)
+     - 111.0, 90.6 late, u_port3 28.9 early
+     - 83.0, 86.0, 45.2 late, 2.9 early
+   * - Core clock pins of u_port1 to u_port3 against their plan (T40 -300.6 ps, T41 -303.6 ps)
+     - 39.0 to 53.8 late
+     - 37.5, 49.0, 34.3 late
+   * - Banks against -100 ps
+     - within 17.9 ps
+     - 31.1 ps early at worst (three banks over 20 ps)
+   * - core_clk insertion mean and latest, skew
+     - 643.4, 699.0, 111.8 ps
+     - 721.6, 855.0, 195.4 ps
+
+The PCS pins of u_port0 and u_port1 came 27 and 5 ps nearer their plan, and the core clock pins stay
+within T39's 52.7 ps, but the PCS pins are still over T39's 79.2 ps, the core clock's insertion rose by
+78 ps with the shorter trunk stops and its skew follows the partition's late FIFO entry clock. The bank
+offsets were not traced.
+
+``signoff run`` ran on T41 with every check but routing, DRC and record, which were left out for lack
+of time (the router's own count is 2 markers). Figures against T40:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (signoff, SS unless named)
+     - T40 on P54
+     - T41 on P57
+   * - Setup WNS, endpoints
+     - -60.5 ps, 19
+     - -89.2 ps, 138
+   * - Hold WNS at SS / TT / FF
+     - -18.5 / -50.1 / -74.1 ps
+     - -41.1 / -18.2 / -22.8 ps
+   * - Slew misses at SS / TT / FF
+     - 716 / 153 / 75
+     - 945 / 159 / 83
+   * - Clock slew at TT, pins over 60 ps
+     - 167.9 ps, 110
+     - 69.9 ps, 16
+   * - Port skew
+     - pcs_clk0 148.9 ps, pcs_clk1 125.3 ps
+     - PCS clocks pass; one core clock port register 72.0 ps
+   * - Static IR drop (estimate)
+     - 1.76%
+     - 2.26% (limit 2%)
+   * - Flat setup, hold at slow and fast (own check)
+     - -82.3, -20.5, -54.8 ps
+     - -100.7, -80.7, -81.5 ps
+
+The top's hold at FF, its clock slew and its PCS port skew are now better than T39's, and its core
+clock pins are within T39's 52.7 ps. The PCS clock pins of u_port0 and u_port1 (83.0 and 86.0 ps) are
+still over T39's 79.2 ps, and the signal slew counts at TT and FF (159 and 83) over T39's 128 and 63,
+because the routed top is not repaired. The worst setup path now lies inside port 1's bank controller,
+and flat hold is the partition's replay FIFO path. The IR drop at the notch's inner corner was not
+traced. The sign-off run ended::
+
+   SIGNOFF FAIL llr_top (not signed off): 21 passed; failed: ir; open: lvs, slack, clocks, electrical, levels; not applicable: antenna; not run: frozen, routing, drc, rebuilt, faults, record
+
+Its bench passed 19 of 19 runs, gatesim 24 of 24, the mutation check 2 of 2 items, and LVS is open only
+on the n-well 'tool:' row (1,784). Scan shift passes through all 44 chains of T41's netlist, SLVT is
+0.96%, and the hold-buffer share is 2.76% (not judged while hold is open).
+
+Not run or not checked on T41: signoff's routing and DRC checks, the record run, a working ECO of the
+routed top, and a trace of the bank offsets and of the IR drop.

@@ -1203,3 +1203,13 @@ where the stage reached has none yet. The records named in the last column give 
      - 193
      - 11,012.4
      - the RTL with the replay queue that judges a NACK word's numbers at once (9575cbc), memory bits under their RTL names (7ac460d), the clock schedule's timed tries (96d5e1b): 61,669 cells synthesized, core 134.2 um a side; tree -0.7 / -1.1 / 9.7 ps with the scheduled pins within 4.2 ps, global route -22.0 / -1,604.6 ps, detailed route 37,324 to 193 markers in 31 passes (2 h 17 min), all above the odd index macro's upper right corner, with 23 LVS shorts there; figures of signoff's whole run, SIGNOFF FAIL with 19 checks passed; record "Both levels on the mended replay queue: the partition's index macro corner and the top's clock trunks"
+   * - T41
+     - llr_top
+     - signoff (without routing and DRC checks)
+     - -89.2
+     - -5,061
+     - -22.8
+     - 0
+     - 2
+     - 7,949.2
+     - the top on P57 with clock nets above the leaves on M6 and M7, trunk stops every 50 um, clock wires over 60 um buffered and late PCS flops hung on the pin trunks (2f1ec32); tree -46.2 / -457.8 / -22.5 ps, global route -66.3 / -812.1 / -12.5 ps, detailed route 18,477 to 2 markers in 9 passes (64 min); ECO repair (699 slew, 2 setup and 124 hold buffers) stopped at 18,523 markers in its route's first pass, repair off again; signoff without the routing and DRC checks; flat -100.7 / -80.7 / -81.5 ps; same record
