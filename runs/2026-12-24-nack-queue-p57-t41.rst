@@ -126,7 +126,7 @@ inserted 699 slew buffers, 2 setup buffers and 124 hold buffers, but the route o
 stood at 18,523 markers after its first pass, as many as the first route had, so it was stopped and
 the repair switched off again; T41 keeps its routed database.
 
-The flat clock tree check on the route stage's extraction (top) and signoff's (P57), at SS:
+The flat clock tree check on signoff's extraction at SS (the route stage's extraction of the top gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ The flat clock tree check on the route stage's extraction (top) and signoff's (P
 
    * - Figure
      - T40 on P54 (signoff's extraction)
-     - T41 on P57 (route stage's extraction)
+     - T41 on P57 (signoff's extraction)
    * - PCS clock pins against their plan (T40 -105.9 ps, T41 -107.1 ps)
      - 111.0, 90.6 late, u_port3 28.9 early
      - 83.0, 86.0, 45.2 late, 2.9 early
@@ -195,7 +195,7 @@ traced. The sign-off run ended::
    SIGNOFF FAIL llr_top (not signed off): 21 passed; failed: ir; open: lvs, slack, clocks, electrical, levels; not applicable: antenna; not run: frozen, routing, drc, rebuilt, faults, record
 
 Its bench passed 19 of 19 runs, gatesim 24 of 24, the mutation check 2 of 2 items, and LVS is open only
-on the n-well 'tool:' row (1,784). Scan shift passes through all 44 chains of T41's netlist, SLVT is
+on the n-well 'tool:' row (1,784). Scan shift passes through all 44 chains of T41's netlist, the four-state check passes on it, SLVT is
 0.96%, and the hold-buffer share is 2.76% (not judged while hold is open).
 
 Not run or not checked on T41: signoff's routing and DRC checks, the record run, a working ECO of the

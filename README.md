@@ -37,8 +37,7 @@ fixes left for the next layout.
 
 T41 routes the top's clock trunks on M6 and M7, with stops every 50 um, which brought the partitions'
 PCS clock pins of u_port0 and u_port1 from 111.0 and 90.6 ps late (T40) to 83.0 and 86.0 ps, and
-the worst core clock pin of u_port1 to u_port3 from 53.8 to 49.0 ps late (flat clock check on the route
-stage's extraction). Its hold at FF improved from -74.1 to -22.8 ps. Setup (-89.2 ps), signal slew
+the worst core clock pin of u_port1 to u_port3 from 53.8 to 49.0 ps late (flat clock check). Its hold at FF improved from -74.1 to -22.8 ps. Setup (-89.2 ps), signal slew
 (945, 159 and 83 pins at SS, TT and FF), three banks' offsets (up to 31.1 ps off) and the core clock's
 insertion and skew are worse than on T40. The ECO repair of the routed top was tried on T41 and
 stopped, because its route of the changed nets stood at as many markers as the first route.
@@ -71,14 +70,14 @@ RTL before it).
 |---|---|---|
 | Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -29.6 ps in signoff on the routed partition, 102 endpoints (P57); top: -89.2 ps, 138 endpoints (T41); flat across both levels -100.7 ps (T41 with P57) | signoff, `make flat-timing`, estimates |
 | Hold at SS and FF | partition: -80.7 ps at SS, -81.5 ps at FF in signoff (P57), a scan chain step into a replay FIFO entry with a late gated clock; top: -41.1 ps at SS, -22.8 ps at FF (T41); flat -80.7 ps at slow and -81.5 ps at fast, the partition's path (T41 with P57) | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 357.9 ps mean, 478.9 ps latest, skew 165.0 ps at SS (P57); top: 721.6 ps mean, 855.0 ps latest, skew 195.4 ps at SS, flat through both levels (T41 with P57, on the route stage's extraction of the top) | `make clock-tree` |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: all three macro groups within 8.6 ps of -80 ps and 0 ps (P57); top: banks up to 31.1 ps early against -100 ps, the partitions' core clock pins of u_port1 to u_port3 34.3 to 49.0 ps late, the PCS clock pins of u_port0, u_port1 and u_port2 83.0, 86.0 and 45.2 ps late (T41, on the route stage's extraction) | own clock tree check |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 357.9 ps mean, 478.9 ps latest, skew 165.0 ps at SS (P57); top: 721.6 ps mean, 855.0 ps latest, skew 195.4 ps at SS, flat through both levels (T41 with P57) | `make clock-tree` |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: all three macro groups within 8.6 ps of -80 ps and 0 ps (P57); top: banks up to 31.1 ps early against -100 ps, the partitions' core clock pins of u_port1 to u_port3 34.3 to 49.0 ps late, the PCS clock pins of u_port0, u_port1 and u_port2 83.0, 86.0 and 45.2 ps late (T41) | own clock tree check |
 | Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 4.75%, 5,128 buffers, on P57's final database, hold open by 81.5 ps; top: 2.76%, 2,151 buffers, on T41's, hold open by 81.5 ps flat | `make hold-buffers-port hold-buffers-top` after `make flat-timing` |
 | SLVT at most 28% of cells | partition: 5.55% (P57); top: 0.96% (T41) | `make slvt-port slvt-top` |
 | Static IR drop at most 3% (1% partition, 2% top) | partition: 0.57% (P57, estimate); top: 2.26% (T41, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
-| No control output unknown after reset (four-state simulation) | passes on the RTL; on the top's netlist on T40, not run on T41 | `make xcheck`, `make xcheck-netlist` |
+| No control output unknown after reset (four-state simulation) | passes on the RTL and on the top's netlist (T41) | `make xcheck`, `make xcheck-netlist` |
 | Scan shift through every chain | passes: the partition's 9 chains (P57), the top's 44 with the partition's (T41) | `make scan-port scan-top` |
 | Partition about 25,000 cells, top about 16,000 | partition 61,669 synthesized (13,878 flops); top 27,955 (8,788 flops) | synthesis, signoff size |
 
