@@ -116,9 +116,8 @@ partition's supply grid and macros to theirs (each check also shown failing on i
 `signoff run --early` on the placed partition and the synthesized top, the check that the crossing
 exceptions leave the synchronizers' scan inputs timed (`make sync-scan`, and `sync-scan-bad` on the
 earlier whole-cell form), the four-state reset check and the reference model's tests. On a clean
-clone of commit 2f1ec32 with an empty home folder it passed in 18 minutes 14 seconds, pinned to 4 of
-the 15-core build machine's cores beside layout runs. The bench commits after it ran through `signoff
-run --only lock,design,bench` and the mutation check, not through a clean clone.
+clone of commit 95237d0 with an empty home folder it passed in 18 minutes 23 seconds, pinned to 8 of
+the 15-core build machine's cores beside other checks.
 
 | Command | What it does |
 |---|---|
