@@ -108,6 +108,11 @@ clocks on the extraction.
 Top
 ---
 
+.. image:: llr_top_t41.png
+   :width: 300
+
+The routed top of T41, drawn from its GDS (``make picture-top``).
+
 T41 places P57 four times. The partition's larger outline takes the die from 394.902 x 766.530 um to
 402.840 x 792.720 um, with the notch at 25.0%. The top's clock nets above the leaves now route on M6
 and M7, the trunk stops stand every 50 um, clock wires over 60 um are buffered, and PCS flops far
