@@ -3457,23 +3457,28 @@ module llr_tb;
     return idle == 0 ? "right behind the repeat" : "one idle PCS cycle after the repeat";
   endfunction
 
+  // send frames of two and three beats on one port and wait for the line to go idle
+  task automatic send_two_three(input int n, input int count, output logic [11:0] first);
+    int lengths [$];
+    first = channel_stat[n].next_seq;
+    for (int i = 0; i < count; i++) lengths.push_back(64 + 32 * (i % 2));
+    send_lengths(n, lengths);
+    wait_line_idle(n, 20);
+  endtask
+
   // twelve frames outstanding, the three words, and an ACK word that frees the frames
   task automatic queue_case(input int n, input int offset, input int idle, output logic missed);
     logic [11:0] first;
     logic [63:0] arrival;
     logic [63:0] pair [$];
     logic [63:0] single [$];
-    int          lengths [$];
     int          edges [$];
     int          seen [$];
     int          expected [$];
     string       replayed;
 
     // send frames of two and three beats
-    first = channel_stat[n].next_seq;
-    for (int i = 0; i < QUEUE_FRAMES; i++) lengths.push_back(64 + 32 * (i % 2));
-    send_lengths(n, lengths);
-    wait_line_idle(n, 20);
+    send_two_three(n, QUEUE_FRAMES, first);
     if (channel_stat[n].next_seq != first + 12'(QUEUE_FRAMES)) begin
       fail($sformatf("port %0d: %0d frames sent from %0d, expected %0d", n, channel_stat[n].next_seq - first, first, QUEUE_FRAMES));
     end
@@ -3522,16 +3527,12 @@ module llr_tb;
                               input int last, output logic missed);
     logic [11:0] first;
     logic [63:0] arrival;
-    int          lengths [$];
     int          seen [$];
     string       replayed;
     string       named;
 
     // send frames of two and three beats
-    first = channel_stat[n].next_seq;
-    for (int i = 0; i < QUEUE_FRAMES; i++) lengths.push_back(64 + 32 * (i % 2));
-    send_lengths(n, lengths);
-    wait_line_idle(n, 20);
+    send_two_three(n, QUEUE_FRAMES, first);
     replays_seen[n].delete();
 
     // offer the word, then the same ranges in turned orders, as the partner's repeats and later words
@@ -3627,12 +3628,8 @@ module llr_tb;
   task automatic pair_port(input int n);
     logic [11:0] first;
     logic [63:0] arrival;
-    int          lengths [$];
     int          index;
-    first = channel_stat[n].next_seq;
-    for (int i = 0; i < PAIR_FRAMES; i++) lengths.push_back(64 + 32 * (i % 2));
-    send_lengths(n, lengths);
-    wait_line_idle(n, 20);
+    send_two_three(n, PAIR_FRAMES, first);
     index = 0;
     for (int later = 1; later < 4; later++) begin
       for (int earlier = 0; earlier < later; earlier++) begin
