@@ -83,9 +83,12 @@ foreach layer [[$db getTech] getLayers] {
   }
 }
 
-# Remove the notch's rows, and the row below it as far as it runs under the notch. That row's
-# upper rail lies on the notch edge, half inside the obstruction, and would lose its supply.
-set cut_y [expr {[lindex $notch 1] - [dbu $row_height]}]
+# Remove the notch's rows, and the two rows below it as far as they run under the notch. The first
+# one's upper rail lies on the notch edge, half inside the obstruction, and would lose its supply. The
+# second one's upper rail is a VDD rail that the M5 straps under the PCS pins do not reach, because
+# pdngen stops them short of the pins on the notch edge. In T41 that rail was fed along M1 and M2 only,
+# over 32 um under port 0's pins, and its cells saw the top's worst static drop (2.26%).
+set cut_y [expr {[lindex $notch 1] - 2 * [dbu $row_height]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $cut_y || [$box xMax] <= [lindex $notch 0]} {
