@@ -20,10 +20,14 @@ set block [ord::get_db_block]
 # test_mode is held at 0 by case analysis in the functional mode, and both buffer_ports and repair
 # leave such a net as it is. It runs to all four partitions and to the top's reset synchronizers, so
 # the case is lifted for both and set again after them.
+# The repair keeps 30% of the slew limit and 20% of the capacitance limit in hand. In T41 the 612 nets
+# over the 200 ps limit at SS, most of them placement buffer chains along the store links, had a median
+# of 1.27 times (1.57 at the 90th percentile) the capacitance of the global route's estimate on
+# signoff's extraction, at the same resistance, and the global route's repair saw only 29 of them.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 buffer_ports
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
 # Space the PCS edge cells apart
