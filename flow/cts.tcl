@@ -109,8 +109,9 @@ if {[info exists held_drivers]} {
   puts "cts: $clones driver clones after the tree builder"
 }
 set_propagated_clock [all_clocks]
-if {[info exists clock_trunk_ports]} {
-  # Buffer the long wires of the trees
+
+# Buffer the long wires of the trees
+if {[info exists clock_max_wire]} {
   repair_clock_nets -max_wire_length $clock_max_wire
   detailed_placement
 }

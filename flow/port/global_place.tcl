@@ -47,6 +47,26 @@ odb::dbBlockage_create $block $x_low [$core yMin] $x_high [expr {[$core yMin] + 
 puts [format "global_place: corner blockages from x = %.3f to %.3f um" [expr {$x_low / double($dbu)}] \
   [expr {$x_high / double($dbu)}]]
 
+# Keep a routing channel clear beyond each macro's inner edge
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - round($macro_halo_x * $dbu)}]
+  set x_high [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
+  if {[$box yMin] < $core_middle} {
+    set y_low [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
+    set y_high [expr {$y_low + round($macro_channel_um * $dbu)}]
+  } else {
+    set y_high [expr {[$box yMin] - round($macro_halo_y * $dbu)}]
+    set y_low [expr {$y_high - round($macro_channel_um * $dbu)}]
+  }
+  odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
+  puts [format "global_place: channel beside %s from (%.3f, %.3f) to (%.3f, %.3f) um" [$inst getName] \
+    [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$x_high / double($dbu)}] \
+    [expr {$y_high / double($dbu)}]]
+}
+
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
 puts "global_place: done"

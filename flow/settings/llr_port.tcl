@@ -81,3 +81,11 @@ set place_setup_margin 0
 
 # Placement blockages in the right edge's two corners, width and height in um
 set corner_blockage_um {11 15}
+
+# Channel beyond each macro's inner edge
+# A macro blocks M1 to M4, so a horizontal wire below its top can pass it only on M2 or M4 beyond its
+# inner edge. On P57 every such wire, the odd index macro's read data and the replay FIFO's clock
+# branches turned round the index pair's upper corner within 5 um of the macro, among cells, and the
+# detailed route left 193 markers there. A band this deep beyond the halo, as wide as the macro with its
+# halos, is kept free of cells.
+set macro_channel_um 4.0

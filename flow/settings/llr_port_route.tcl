@@ -6,10 +6,16 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 
 # A buffer every 25 um of tree segment
-# On a global route of P15's placement this took setup from -105.7 ps to -37.9 ps (run P26). The replay
-# FIFO entries stay clocked late, since their gated trees' branch nets, which fan out to the leaf
-# buffers, are not segments that the builder buffers.
+# On a global route of P15's placement this took setup from -105.7 ps to -37.9 ps (run P26). The builder
+# does not buffer the branch nets that fan out to the leaf buffers, which the wire repair below does.
 set cts_buffer_distance 25
+
+# Clock wires longer than 40 um are buffered
+# The gated trees' branch nets reach 7 to 11 leaf buffers over up to 131 um (P57's tree stage: 42 clock
+# nets over 60 um). Routed, entry 15's branch net took 270 um of M4 and M5 round the index macros up to
+# y = 92 um for leaves below y = 42 um, and its far leaf buffer saw 314 ps of slew and 100 ps of wire
+# delay, which made the entry's flops the latest in the partition (485.8 ps against a mean of 363.7).
+set clock_max_wire 40
 
 # Flops far from their leaf buffer
 # A flop more than 12 um from its leaf buffer moves to the nearest leaf of the same gate or tree that has
