@@ -55,7 +55,7 @@ for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
   foreach corner $platform_corners {
     read_spef -corner $corner $build/grt_repair_$corner.spef
   }
-  repair_design
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -skip_buffer_removal
   # Widen the search where the packed replay FIFO leaves no site within the default reach
   if {[catch {detailed_placement -incremental} message]} {

@@ -50,6 +50,14 @@ set eco_hold_margin 5
 set route_adjustment 0.10
 set route_congestion_iterations 10
 
+# The repair on the global route keeps a quarter of the slew limit and a fifth of the capacitance limit
+# in hand, because the extraction reads more capacitance than the global route's estimate: on T41 the
+# nets over 200 ps at SS had a median of 1.27 times the estimate, and the repair had seen 29 of the 945
+# pins that signoff found. The partition's routed nets detour round its macros in the same way (P57:
+# 811 pins at SS).
+set route_slew_margin 25
+set route_cap_margin 20
+
 # Fill and decaps come in each Vt, since the filler takes a cell of its neighbours' implant.
 set filler_cells {}
 foreach vt {R L SL} {
