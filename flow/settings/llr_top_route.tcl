@@ -40,6 +40,18 @@ set route_layers M2-M7
 # channel, among the store links, took 47 to 58 ps on signoff's extraction against 37 ps planned, and
 # u_port0's PCS clock pin came 111.0 ps late (run T40). Their stages on M6 took 35 to 39 ps.
 set route_clock_layers M6-M7
+
+# The tree and its estimate take M6's wire values, since the nets above the leaves route on M6 and M7.
+# With M5's, which have 1.6 times the resistance, T41's tree stage put the top's flops at 777.4 ps mean
+# at SS without derates where the extraction read 729.7 ps, while the partitions' pin trunks, mostly
+# buffer delay, hardly moved. The partitions' clock pins then came 31 to 49 ps late against their plan,
+# the banks spread from within 10 ps of -100 ps to -81 to -131 ps, and input hold into u_port2 lost 40
+# to 55 ps after the tree's repair.
+set clock_wire_layer M6
+
+# Hold is repaired after the tree with 20 ps to spare, twice the partition's, for the rest of the drift
+# between the tree's estimate and the extraction.
+set cts_hold_margin 20
 # The top's first pass took 74 min on eight threads (run T16) and 54 min on twelve (T24), whose second
 # pass was heading for 65 min, so the top routes on thirteen threads. route_passes is the router's last
 # pass, counted from 0. Stopped after pass 2 (run T28: 32, 35 and 9 minutes), 3,798 markers were left,
