@@ -105,6 +105,10 @@ Rows are cut 3 um to each side of a macro and 1.5 um above and below it. The 3 u
 leaves room for the pin escape and for the hold buffers that the macro inputs need (50 ps of hold at
 every corner). The top and bottom edge pins stay clear of the macros.
 
+A macro blocks M1 to M4, so a horizontal wire that passes it below its top runs on M2 or M4 beyond the
+macro's inner edge. A band 4 um deep beyond the halo on that edge, as wide as the macro with its halos,
+is a placement blockage, so that these wires and the macro's pin escapes find tracks clear of cell pins.
+
 Power grid
 ----------
 

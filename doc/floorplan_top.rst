@@ -71,8 +71,10 @@ abstract changes, and ``build/llr_top/floorplan.txt`` holds the figures of the l
 
 The notch's corner is at (266.328, 207.9) um. The notch is a hard placement blockage and a routing
 obstruction on every routing and cut layer, and its rows are removed, so that no cell, wire or supply
-strap of the top enters it. The row just below the notch is also removed where it runs under the
-notch, because its upper rail lies on the notch's edge and would be cut by the obstruction. The rows
+strap of the top enters it. The two rows just below the notch are also removed where they run under
+the notch. The upper one's rail lies on the notch's edge and would be cut by the obstruction, and the
+lower one's VDD rail is out of reach of the M5 straps under the PCS pins, which the grid generator
+stops short of the pins on the notch's edge. The rows
 above the partition column are removed too: the strip between the upper partition's halo and the die
 edge is only a few rows high, and no strap of the grid would reach its rails.
 
