@@ -48,6 +48,7 @@ puts [format "global_place: corner blockages from x = %.3f to %.3f um" [expr {$x
   [expr {$x_high / double($dbu)}]]
 
 # Keep a routing channel clear beyond each macro's inner edge
+# The band is laid row by row between the fixed cells (taps) in it, which must stay clear of a blockage.
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -61,10 +62,35 @@ foreach inst [$block getInsts] {
     set y_high [expr {[$box yMin] - round($macro_halo_y * $dbu)}]
     set y_low [expr {$y_high - round($macro_channel_um * $dbu)}]
   }
-  odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
-  puts [format "global_place: channel beside %s from (%.3f, %.3f) to (%.3f, %.3f) um" [$inst getName] \
+  set pieces 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $y_low || [$row_box yMax] > $y_high} continue
+    set fixed {}
+    foreach cell [$block getInsts] {
+      set cell_box [$cell getBBox]
+      if {[$cell isFixed] && ![[$cell getMaster] isBlock] && [$cell_box yMin] < [$row_box yMax]
+          && [$cell_box yMax] > [$row_box yMin] && [$cell_box xMax] > $x_low && [$cell_box xMin] < $x_high} {
+        lappend fixed [list [$cell_box xMin] [$cell_box xMax]]
+      }
+    }
+    set x $x_low
+    foreach span [lsort -integer -index 0 $fixed] {
+      lassign $span fixed_low fixed_high
+      if {$fixed_low > $x} {
+        odb::dbBlockage_create $block $x [$row_box yMin] $fixed_low [$row_box yMax]
+        incr pieces
+      }
+      set x [expr {max($x, $fixed_high)}]
+    }
+    if {$x < $x_high} {
+      odb::dbBlockage_create $block $x [$row_box yMin] $x_high [$row_box yMax]
+      incr pieces
+    }
+  }
+  puts [format "global_place: channel beside %s from (%.3f, %.3f) to (%.3f, %.3f) um in %d pieces" [$inst getName] \
     [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$x_high / double($dbu)}] \
-    [expr {$y_high / double($dbu)}]]
+    [expr {$y_high / double($dbu)}] $pieces]
 }
 
 # Place globally, driven by timing and routability
