@@ -36,10 +36,7 @@ puts "global_route: done"
 # repair therefore runs in rounds, each on the route that the last one left, and keeps the buffers on
 # long wires: in T21 one round removed 20 buffers and ended at -19.5 ps on its estimates, and the global
 # route then read -166.5 ps.
-# Hold stays with the tree's repair and the routed database's. Repaired here with 5 ps to spare (run
-# P20), the partition's 1,980 hold buffers found room only up to 41.5 um from their pins beside the
-# packed replay FIFO, chains of them landed on the store link's setup paths, and setup fell from
-# -105.7 ps to -141.7 ps with 5,733 ps of TNS.
+# Hold is repaired here only where the level's settings give a margin for it, in the last round.
 # Both ends of the incremental route allow congestion, since the end stops on any overflow (GRT-0232)
 # unless the start allowed it too.
 for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
@@ -57,6 +54,9 @@ for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
   }
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -skip_buffer_removal
+  if {[info exists global_route_hold_margin] && $round == $global_route_repair_rounds} {
+    level_repair_hold $global_route_hold_margin
+  }
   # Widen the search where the packed replay FIFO leaves no site within the default reach
   if {[catch {detailed_placement -incremental} message]} {
     puts "global_route: $message, legalizing again with a wider search"

@@ -38,8 +38,16 @@ set route_clock_layers M4-M5
 set route_threads 12
 
 # Repair on the global route
-# One round serves the partition, whose nets are short.
-set global_route_repair_rounds 1
+# Two rounds, the second on the route that the first leaves. On P58 one round ended at +0.2 ps on its
+# estimates, after 924 slew buffers and 33 setup buffers, and the incremental route read -76.1 ps.
+set global_route_repair_rounds 2
+
+# Hold is repaired again in the last round, with the kit's hold cells and 5 ps to spare. Gated clock
+# branches that cross the index macros' row reach their far leaves round the macros, and on P58's global
+# route a replay FIFO entry's far leaf came 145 ps after the mean, where the tree stage, on straight
+# wires, had repaired hold. An earlier repair here with plain buffers (run P20) found room only far from
+# the pins beside the packed FIFO and cost setup, which the hold cells' smaller count avoids.
+set global_route_hold_margin 5
 
 # Detailed route passes
 # The route stops after 30 passes: in run P14 its markers fell from 36,077 to 74 in 19 passes (2 h 50 min)
