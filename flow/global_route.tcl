@@ -54,9 +54,8 @@ for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
   }
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -skip_buffer_removal
-  # Repair setup again after hold, since a hold cell can land ahead of a large load on a setup path.
-  # On P58 an HB4xp67 ahead of 5.3 fF took 188 ps at SS on the configuration response's input path
-  # (-90.8 ps on the global route), which this repair, on its estimates, did not see.
+  # Repair setup again after hold, since a hold cell can land ahead of a large load on a setup path
+  # (P58: an HB4xp67 before 5.3 fF took 188 ps at SS on a configuration response path, -90.8 ps)
   if {[info exists global_route_hold_margin] && $round == $global_route_repair_rounds} {
     level_repair_hold $global_route_hold_margin
     repair_timing -setup -skip_buffer_removal
