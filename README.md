@@ -8,7 +8,7 @@ delivered once, and gaps are NACKed again when their timers expire. The block is
 1.0 GHz as one top level, `llr_top`, which places one hardened partition, `llr_port`, four times,
 with 28 SRAM macros in all.
 
-![Routed top level](runs/llr_top_t41.png)
+![Routed top level](runs/llr_top_t42.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan and clocking, the interface
 (ports, registers, formats and ordering rules), integration notes, timing budgets, the floorplans of
@@ -16,45 +16,33 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**. Both levels are laid out and signed off on the current RTL: the
-partition as run P57 and the top as run T41 on it. The top's run left out the routing and DRC checks
-for lack of time; its router left 2 markers.
+The design is **not signed off**. Both levels are laid out on the current RTL and signed off with
+`signoff run` whole: the partition as run P58 and the top as run T42 on it. `signoff/pending` lists
+every miss with its figure, and the record "Both levels again: a routing band above the index macros,
+buffered gated clock branches and hold repair on the global route" gives the causes. Figures that
+rest on the SRAMs' typical-only Liberty are estimates.
 
-The replay scheduler judges every outstanding number of a NACK word in one cycle and queues the new
-ones in the next, so a number is dropped only when it is already queued, its replay window is open, its frame was freed or the queue is full; the bench's
-`nack_queue` run shows it with a NACK word, its repeat and a word for another gap on consecutive PCS
-cycles, and with words whose ranges overlap. The synthesis keeps every memory bit under its RTL name,
-so the partition's `rtl` check proves the netlist. The clock schedule tries the taps nearest each SRAM
-clock pin with three buffer sizes, which put the partition's scheduled pins within 8.6 ps of their plan.
+In the partition, a band free of cells beyond each macro's inner edge gives the wires that pass the
+index macros room, and the detailed route leaves 2 markers against the odd index macro's edge, which
+LVS and DRC do not see. Long clock wires of the gated trees are buffered and hold is repaired again on
+the global route, so the partition's hold is met at SS and misses by 1.8 and 3.4 ps at TT and FF. Its
+worst setup path (-80.7 ps) is the configuration response input behind one of those hold cells. The
+replay FIFO entries whose clock leaves lie beyond the index macros still arrive late, which keeps the
+core clock's port skew at 122.0 ps.
 
-P57 leaves 193 route markers, 23 LVS shorts and a few DRC shapes in one spot of about 2 x 4 um above the
-upper right corner of the mirrored odd index macro, where its read data nets leave among replay FIFO
-clock leaves. Its hold (-81.5 ps at FF) is a scan chain step into a replay FIFO entry whose gated clock
-comes late, and the same late entry clocks give a core clock skew of 165.0 ps. Both are worse than on
-the previous layout (P54, on the RTL before the queue mend). The record "Both levels on the mended
-replay queue: the partition's index macro corner and the top's clock trunks" gives the figures and the
-fixes left for the next layout.
-
-T41 routes the top's clock trunks on M6 and M7, with stops every 50 um, which brought the partitions'
-PCS clock pins of u_port0 and u_port1 from 111.0 and 90.6 ps late (T40) to 83.0 and 86.0 ps, and
-the worst core clock pin of u_port1 to u_port3 from 53.8 to 49.0 ps late (flat clock check). Its hold at FF improved from -74.1 to -22.8 ps. Setup (-89.2 ps), signal slew
-(945, 159 and 83 pins at SS, TT and FF), three banks' offsets (up to 31.1 ps off) and the core clock's
-insertion and skew are worse than on T40. The ECO repair of the routed top was tried on T41 and
-stopped, because its route of the changed nets stood at as many markers as the first route.
+T42 was laid out on P58's tree-stage timing views (`ABSTRACT_SOURCE=cts`), so that the top could start
+ahead of the partition's routing, and signed off with P58's final views. A `make` from a clean checkout
+lays the top out on the final views. The top's signal slew misses fall to 63, 3 and 1 pins at SS, TT and
+FF. Its worst setup paths (-286.5 ps) end at u_port0's store read data inputs, whose setup in P58's
+timing view grew by 278 ps with two hold cells in the partition, and its hold misses by 27.9, 32.4 and
+43.8 ps at SS, TT and FF.
 
 The n-well item of the top's LVS stays a 'tool:' row: the command counts the hardened partition's wells
-but not its taps, and the partition's own well check stands in. `signoff/pending` lists every miss with
-its figure. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+but not its taps, and the partition's own well check stands in.
 
-The partition's mutation check on the current RTL and bench catches 27 of 30 (90%, limit 85%). In
-P57's whole run it caught 25: two survivors sat in the scheduler's new compares (a step pair of the
-check for a number that two ranges of a word name, and a start bit in the compare with a held number).
-The `nack_queue` run then gained words of two ranges that share numbers only with each other, for every
-pair of range places, shift and alignment, each with turned repeats, which catch both. The three left
-cannot be seen at the ports: a counter's saturation flag needs 2^32 frames, a replay FIFO entry whose
-inverted gate clock captures the same held data, and the bitmap's write enable at 1 writes an all-zero
-mask. The control draw catches 20 of 20. The top's mutation check, on the same RTL before the newest
-bench runs, caught 29 of 30 and 20 of 20 in its control draw; its one
+The partition's mutation check catches 27 of 30 (90%, limit 85%). The three survivors cannot be seen at
+the ports: a counter's saturation flag needs 2^32 frames, a replay FIFO entry whose inverted gate clock
+captures the same held data, and the bitmap's write enable at 1 writes an all-zero mask. The top's one
 survivor forces bit 0 of `replay_bytes` to 1 in the comparison that sets bit 14 of a replay beat's
 tkeep (`14 <= replay_bytes`), which gives the same result for an even bound, as a Yosys SAT proof on
 that comparison shows.
