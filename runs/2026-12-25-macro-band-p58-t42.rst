@@ -74,6 +74,26 @@ route read -90.8 ps there. Signoff's worst setup path is that one.
      - 193, 23
      - 2, none
 
+``make signoff-port`` ran the command whole and then the own checks::
+
+   SIGNOFF FAIL llr_port (not signed off): 21 passed; failed: drc, lvs, clocks, record; open: routing, slack, electrical
+
+DRC and LVS failed only on their pending rows of P57, under which nothing fails now, and the rows are
+removed. The clocks check keeps the core clock's port skew (122.0 ps at SS, 252 of 5,848 port
+registers over 50 ps) and failed on the clock slew row, which passes now. The mutation check caught
+27 of 30 and the bench passed 16 of 16 runs. ``record`` failed on the setup, hold and wire length
+figures that the layout moved, and a record run of the parasitics, slack and routing checks renewed
+them in ``runs/signoff.csv``.
+
+The own checks on signoff's netlist and extraction: flat timing -81.0 ps of setup at slow, hold +3.6 ps
+at slow and -3.4 ps at fast; core clock insertion 328.4 ps mean and 480.1 ps latest, skew 168.1 ps
+(P57: 165.0 ps), from FIFO entries whose leaves lie beyond the index macros; the scheduled pins within
+5.5 ps of their plans (P57: 8.6 ps); scan shift through the 9 chains passes; hold buffers 4.98% (not
+judged while hold is open); SLVT 5.86%.
+
+Not done: the global route's hold repair leaves input ports alone, and a placement that keeps each
+FIFO entry's flops on one side of the index macros. Neither was tried.
+
 Top
 ---
 

@@ -1213,3 +1213,13 @@ where the stage reached has none yet. The records named in the last column give 
      - 2
      - 7,949.2
      - the top on P57 with clock nets above the leaves on M6 and M7, trunk stops every 50 um, clock wires over 60 um buffered and late PCS flops hung on the pin trunks (2f1ec32); tree -46.2 / -457.8 / -22.5 ps, global route -66.3 / -812.1 / -12.5 ps, detailed route 18,477 to 2 markers in 9 passes (64 min); ECO repair (699 slew, 2 setup and 124 hold buffers) stopped at 18,523 markers in its route's first pass, repair off again; signoff without the routing and DRC checks; flat -100.7 / -80.7 / -81.5 ps; same record
+   * - P58
+     - llr_port
+     - signoff
+     - -80.7
+     - -3,837
+     - -3.4
+     - 7
+     - 2
+     - 11,152.7
+     - P57's RTL and synthesis with a 4 um band free of cells beyond each macro's inner edge, clock wires over 40 um buffered after the tree builder, two repair rounds on the global route with 25% slew and 20% capacitance margins and hold repaired in the last (c6343d2, b6c9f3a); tree -0.2 / -0.2 / 9.3 ps with the scheduled pins within 6.8 ps, global route -90.8 / -3,040.7 / +5.2 ps, detailed route 38,452 to 2 markers in 28 passes (57 min); figures of signoff's whole run, SIGNOFF FAIL with 21 checks passed (drc and lvs on stale rows); record "Both levels again: a routing band above the index macros, buffered gated clock branches and hold repair on the global route"
