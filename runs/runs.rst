@@ -1223,3 +1223,13 @@ where the stage reached has none yet. The records named in the last column give 
      - 2
      - 11,152.7
      - P57's RTL and synthesis with a 4 um band free of cells beyond each macro's inner edge, clock wires over 40 um buffered after the tree builder, two repair rounds on the global route with 25% slew and 20% capacitance margins and hold repaired in the last (c6343d2, b6c9f3a); tree -0.2 / -0.2 / 9.3 ps with the scheduled pins within 6.8 ps, global route -90.8 / -3,040.7 / +5.2 ps, detailed route 38,452 to 2 markers in 28 passes (57 min); figures of signoff's whole run, SIGNOFF FAIL with 21 checks passed (drc and lvs on stale rows); record "Both levels again: a routing band above the index macros, buffered gated clock branches and hold repair on the global route"
+   * - T42
+     - llr_top
+     - signoff
+     - -286.5
+     - -3,403
+     - -43.8
+     - 0
+     - 8
+     - 8,860.4
+     - the top on P58, laid out on P58's tree-stage views and signed off with its final views, with a second row cut under the notch, slew and capacitance margins in the placement repair and the tree on M6's wire values with 20 ps of hold in hand (69dfe6f, 3257077); tree -22.5 / -190.9 / -6.3 ps, global route -66.3 / -1,296.2 / +3.3 ps, detailed route 19,498 to 8 markers in 9 passes (54 min, a first try killed for memory beside the partition's signoff); slew misses 63 / 3 / 1, IR 1.46%; flat -368.0 / -39.8 / -45.6 ps; same record as P58

@@ -56,17 +56,17 @@ RTL before it).
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -80.7 ps in signoff on the routed partition, 203 endpoints, the configuration response input behind a hold cell (P58); top: -89.2 ps, 138 endpoints (T41); flat across both levels -100.7 ps (T41 with P57) | signoff, `make flat-timing`, estimates |
-| Hold at SS and FF | partition: passes at SS, -3.4 ps at FF in signoff (P58), one scan chain step between replay FIFO entries; top: -41.1 ps at SS, -22.8 ps at FF (T41); flat -80.7 ps at slow and -81.5 ps at fast, the partition's path (T41 with P57) | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 328.4 ps mean, 480.1 ps latest, skew 168.1 ps at SS (P58); top: 721.6 ps mean, 855.0 ps latest, skew 195.4 ps at SS, flat through both levels (T41 with P57) | `make clock-tree` |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: all three macro groups within 5.5 ps of -80 ps and 0 ps (P58); top: banks up to 31.1 ps early against -100 ps, the partitions' core clock pins of u_port1 to u_port3 34.3 to 49.0 ps late, the PCS clock pins of u_port0, u_port1 and u_port2 83.0, 86.0 and 45.2 ps late (T41) | own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 4.98%, 5,441 buffers, on P58's final database, hold open by 3.4 ps; top: 2.76%, 2,151 buffers, on T41's, hold open by 81.5 ps flat | `make hold-buffers-port hold-buffers-top` after `make flat-timing` |
-| SLVT at most 28% of cells | partition: 5.86% (P58); top: 0.96% (T41) | `make slvt-port slvt-top` |
-| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.57% (P58, estimate); top: 2.26% (T41, estimate) | signoff ir |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -80.7 ps in signoff on the routed partition, 203 endpoints, the configuration response input behind a hold cell (P58); top: -286.5 ps, 78 endpoints, store read data into u_port0 behind the partition's hold cells (T42); flat across both levels -368.0 ps (T42 with P58) | signoff, `make flat-timing`, estimates |
+| Hold at SS and FF | partition: passes at SS, -3.4 ps at FF in signoff (P58), one scan chain step between replay FIFO entries; top: -27.9 ps at SS, -43.8 ps at FF (T42); flat -39.8 ps at slow and -45.6 ps at fast (T42 with P58) | signoff, `make flat-timing`, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 328.4 ps mean, 480.1 ps latest, skew 168.1 ps at SS (P58); top: 690.2 ps mean, 875.1 ps latest, skew 192.7 ps at SS, flat through both levels (T42 with P58) | `make clock-tree` |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: all three macro groups within 5.5 ps of -80 ps and 0 ps (P58); top: six banks 24.6 to 31.5 ps early against -100 ps, u_port0's core clock pin 32.0 ps early, the PCS clock pins of u_port0, u_port1 and u_port2 92.5, 67.1 and 32.5 ps late (T42) | own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 4.98%, 5,441 buffers, on P58's final database, hold open by 3.4 ps; top: 8.35%, 7,251 buffers, on T42's, hold open by 45.6 ps flat | `make hold-buffers-port hold-buffers-top` after `make flat-timing` |
+| SLVT at most 28% of cells | partition: 5.86% (P58); top: 1.53% (T42) | `make slvt-port slvt-top` |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.57% (P58, estimate); top: 1.46% on VDD, 1.28% on VSS (T42, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
 | No control output unknown after reset (four-state simulation) | passes on the RTL and on the top's netlist (T41) | `make xcheck`, `make xcheck-netlist` |
-| Scan shift through every chain | passes: the partition's 9 chains (P58), the top's 44 with the partition's (T41) | `make scan-port scan-top` |
+| Scan shift through every chain | passes: the partition's 9 chains (P58), the top's 44 with the partition's (T42) | `make scan-port scan-top` |
 | Partition about 25,000 cells, top about 16,000 | partition 61,669 synthesized (13,878 flops); top 27,955 (8,788 flops) | synthesis, signoff size |
 
 Measured outline of each level:
@@ -74,7 +74,7 @@ Measured outline of each level:
 | Level | Die (um) | Core (um) | Notes |
 |---|---|---|---|
 | `llr_port` | 136.350 x 136.350 | 134.190 x 134.190 | 54.0% starting utilization (P58) |
-| `llr_top` | 402.840 x 792.720 | | L shape: notch of 136.512 x 584.820 um at the upper right, 25.0% of the die (T41, on P57's outline) |
+| `llr_top` | 402.840 x 792.720 | | L shape: notch of 136.512 x 584.820 um at the upper right, 25.0% of the die (T42, on P58's outline, the same as P57's) |
 
 The partition is about twice the planned size. It holds about 13,900 flops against the plan's 6,600:
 the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256 bits
