@@ -132,3 +132,59 @@ The worst setup paths end at u_port0's store read data inputs. Their setup in P5
 the tree stage's repair and one from the global route's, ahead of replay FIFO entries whose clocks
 arrive late. The global route's hold repair is therefore the next partition's fix: it must leave the
 input ports to the tree stage's repair, whose port delays are met.
+
+``signoff run`` ran whole on T42 with P58's final views. Figures against T41:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (signoff, SS unless named)
+     - T41 on P57
+     - T42 on P58
+   * - Setup WNS, endpoints, TNS
+     - -89.2 ps, 138, 5.06 ns
+     - -286.5 ps, 78, 3.40 ns
+   * - Hold WNS at SS / TT / FF
+     - -41.1 / -18.2 / -22.8 ps
+     - -27.9 / -32.4 / -43.8 ps
+   * - Slew misses at SS / TT / FF
+     - 945 / 159 / 83
+     - 63 / 3 / 1
+   * - Clock slew, port skew
+     - 69.9 ps on 16 pins, core clock port register 72.0 ps
+     - pass, pass
+   * - Static IR drop on VDD (estimate)
+     - 2.26%
+     - 1.46%
+   * - Route markers (signoff's routing check)
+     - not run (router: 2)
+     - 8, M2 spacing on one pcs_clk0 leaf net
+   * - Flat setup, hold at slow and fast (own check)
+     - -100.7, -80.7, -81.5 ps
+     - -368.0, -39.8, -45.6 ps
+   * - core_clk insertion mean and latest, skew (own check)
+     - 721.6, 855.0, 195.4 ps
+     - 690.2, 875.1, 192.7 ps
+   * - Banks against -100 ps
+     - up to 31.1 ps early
+     - six banks 24.6 to 31.5 ps early
+   * - PCS clock pins of u_port0 to u_port2 (plan -107.1 / -129.4 ps)
+     - 83.0, 86.0, 45.2 ps late
+     - 92.5, 67.1, 32.5 ps late
+   * - Hold buffers (own check, not judged)
+     - 2.76%
+     - 8.35%
+
+The slew margins brought the slew misses to a few pins, the second row cut under the notch brought the
+drop within the top's 2% share, and the clock slew and port skews pass. The tree on M6's values put the
+banks early where T41's were early too, so the estimate was not the only cause of their spread; the
+PCS pin of u_port1 came within T39's 79.2 ps, u_port0's did not. T42 was built to the tree-stage
+views' insertion (332.2 and 136.0 ps), 5.7 and 6.6 ps more than the final views' plan. The worst setup
+paths are the partition's store read data inputs described above, and the top's hold at TT and FF is
+worse than T41's, at port 1's write link and at the partition's scan input, which the tree stage's
+repair with 20 ps in hand did not reach; the hold cells that repair added take 8.35% of the top's cell
+area. Scan shift passes through all 44 chains and SLVT is 1.53%.
+
+Not run or not checked on T42: a layout of the top on P58's final views, the four-state check on T42's
+netlist (started, not finished when this record was written), and any repair of the routed top.
