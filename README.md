@@ -16,8 +16,9 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**. Both levels are laid out on the current RTL and signed off with
-`signoff run` whole: the partition as run P58 and the top as run T42 on it. `signoff/pending` lists
+The design is **not signed off**. Both levels are laid out on the current RTL: the partition as run
+P58 and the top as run T42 on it. The partition's whole `signoff run` ended in SIGNOFF FAIL with 21
+checks passed. The top's whole run had ended every check but DRC and LVS when this status was written. `signoff/pending` lists
 every miss with its figure, and the record "Both levels again: a routing band above the index macros,
 buffered gated clock branches and hold repair on the global route" gives the causes. Figures that
 rest on the SRAMs' typical-only Liberty are estimates.
