@@ -66,7 +66,7 @@ RTL before it).
 | Static IR drop at most 3% (1% partition, 2% top) | partition: 0.57% (P58, estimate); top: 1.46% on VDD, 1.28% on VSS (T42, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
-| No control output unknown after reset (four-state simulation) | passes on the RTL and on the top's netlist (T41) | `make xcheck`, `make xcheck-netlist` |
+| No control output unknown after reset (four-state simulation) | passes on the RTL and on the top's netlist (T42) | `make xcheck`, `make xcheck-netlist` |
 | Scan shift through every chain | passes: the partition's 9 chains (P58), the top's 44 with the partition's (T42) | `make scan-port scan-top` |
 | Partition about 25,000 cells, top about 16,000 | partition 61,669 synthesized (13,878 flops); top 27,955 (8,788 flops) | synthesis, signoff size |
 
