@@ -186,5 +186,5 @@ worse than T41's, at port 1's write link and at the partition's scan input, whic
 repair with 20 ps in hand did not reach; the hold cells that repair added take 8.35% of the top's cell
 area. Scan shift passes through all 44 chains and SLVT is 1.53%.
 
-Not run or not checked on T42: a layout of the top on P58's final views, the four-state check on T42's
-netlist (started, not finished when this record was written), and any repair of the routed top.
+The four-state check passes on T42's netlist. Not run or not checked on T42: a layout of the top on
+P58's final views and any repair of the routed top.
