@@ -133,7 +133,14 @@ the tree stage's repair and one from the global route's, ahead of replay FIFO en
 arrive late. The global route's hold repair is therefore the next partition's fix: it must leave the
 input ports to the tree stage's repair, whose port delays are met.
 
-``signoff run`` ran whole on T42 with P58's final views. Figures against T41:
+``signoff run`` ran whole on T42 with P58's final views::
+
+   SIGNOFF FAIL llr_top (not signed off): 21 passed; failed: ir, clocks, record; open: routing, drc, lvs, slack, electrical, levels
+
+IR and clocks failed only on pending rows of T41 that pass now, and the rows are removed. DRC keeps its
+M4.W.3 row (118 shapes over the partitions' index macros), LVS its n-well 'tool:' row (1,836). The
+record check failed on the figures that the layout moved; no record run was made for the top. Figures
+against T41:
 
 .. list-table::
    :header-rows: 1

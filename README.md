@@ -18,7 +18,8 @@ both levels, the model checking and the design review.
 
 The design is **not signed off**. Both levels are laid out on the current RTL: the partition as run
 P58 and the top as run T42 on it. The partition's whole `signoff run` ended in SIGNOFF FAIL with 21
-checks passed. The top's whole run had ended every check but DRC and LVS when this status was written. `signoff/pending` lists
+checks passed. The top's whole run ended in SIGNOFF FAIL with 21 checks passed, and failed also on the IR and clock
+rows of the previous layout, which it no longer needs and which are removed. `signoff/pending` lists
 every miss with its figure, and the record "Both levels again: a routing band above the index macros,
 buffered gated clock branches and hold repair on the global route" gives the causes. Figures that
 rest on the SRAMs' typical-only Liberty are estimates.
