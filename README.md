@@ -16,8 +16,8 @@ both levels, the model checking and the design review.
 
 ## Status
 
-The design is **not signed off**. Both levels are laid out on the current RTL: the partition as run
-P58 and the top as run T42 on it. The partition's whole `signoff run` ended in SIGNOFF FAIL with 21
+The design is **not signed off**. Both levels are laid out on the current RTL with the flow of commit
+60e3300: the partition as run P58 and the top as run T42 on it. The figures below are theirs. The partition's whole `signoff run` ended in SIGNOFF FAIL with 21
 checks passed. The top's whole run ended in SIGNOFF FAIL with 21 checks passed, and failed also on the IR and clock
 rows of the previous layout, which it no longer needs and which are removed. `signoff/pending` lists
 every miss with its figure, and the record "Both levels again: a routing band above the index macros,
