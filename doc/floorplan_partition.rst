@@ -122,9 +122,6 @@ Power grid
    * - M1, M2
      - 0.018, 0.54
      - rails along the rows
-   * - M3
-     - 0.09, 5.4
-     - straps joined to the M2 rails
    * - M5
      - 0.216, 5.4
      - straps joined to the M2 rails, and the block's supply pins for the top
@@ -132,8 +129,10 @@ Power grid
      - macro grid
      - vias from the M5 straps to each macro's M4 supply bars
 
-The M5 pitch is below the macro width (8.36 um), so straps of both nets cross every macro. Routing
-stays on M1 to M5. The via cut pitches that the top needs between M6 and M7 do not arise here. Tap
+The M5 pitch is below the macro width (8.36 um), so straps of both nets cross every macro. The grid
+has no M3 straps, because the legalizer keeps scan flops clear of them. At a 2.7 um spacing they left
+room for a flop in only half of each row, which the replay FIFO's packed flops by the store pins
+exceeded. Routing stays on M1 to M5. The via cut pitches that the top needs between M6 and M7 do not arise here. Tap
 cells (``TAPCELL_ASAP7_75t_L``) are placed every 25 um in each row and at every row end, so no cell is
 more than 12.5 um from a tap.
 

@@ -680,7 +680,7 @@ At the top the switch edge carries 4 x 585 pins on M4 and M6, the MAC edge 4 x 6
 Power
 -----
 
-The partition grid has M1 and M2 rails and M3 and M5 straps, with its power pins on M5. The top grid
+The partition grid has M1 and M2 rails and M5 straps, with its power pins on M5. The top grid
 is a mesh on M8 and M9, fed from bump positions on M9 at a realistic pitch, with stacked vias to the
 partition pins, the SRAM grids and the top rows. The SRAM power figures are 6 mW for a 256x256 bank,
 2 mW for a 256x32 index macro and 1.5 mW for the 64x64 bitmap, so a partition's macros draw 5.5 mW and

@@ -24,31 +24,11 @@ foreach {pin latency} $latency_plan {
 # passes, it took two thirds of their time.
 set_dont_touch [get_nets scan_en]
 
-# Keep cells out of the right edge's corners
-# The 256-bit MAC receive and store read buses end at the right edge's upper and lower corners on M4,
-# and the configuration response pins on the upper edge meet them there. Packed to 76 to 87%, the
-# corners held 7,158 of the first detailed route's 13,426 markers, and placed by routability as well,
-# the upper one still overflowed in global route (x = 120 to 123 um, y = 120 to 128 um).
-# Each blockage ends at the row ends' fixed cells, which must stay clear of it.
+# Keep a routing channel clear beyond each macro's inner edge
+# The band is laid row by row between the fixed cells (taps) in it, which must stay clear of a blockage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-lassign $corner_blockage_um width height
-set x_low [expr {[$core xMax] - round($width * $dbu)}]
-set x_high [$core xMax]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box xMax] > $x_low && [$box xMin] < $x_high} {
-    set x_high [$box xMin]
-  }
-}
-odb::dbBlockage_create $block $x_low [expr {[$core yMax] - round($height * $dbu)}] $x_high [$core yMax]
-odb::dbBlockage_create $block $x_low [$core yMin] $x_high [expr {[$core yMin] + round($height * $dbu)}]
-puts [format "global_place: corner blockages from x = %.3f to %.3f um" [expr {$x_low / double($dbu)}] \
-  [expr {$x_high / double($dbu)}]]
-
-# Keep a routing channel clear beyond each macro's inner edge
-# The band is laid row by row between the fixed cells (taps) in it, which must stay clear of a blockage.
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -22,12 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M3 -width $pdn_m3_width -pitch $pdn_m3_pitch -offset $pdn_m3_offset \
-  -spacing [expr {$pdn_m3_pitch / 2 - $pdn_m3_width}]
 add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -pitch $pdn_m5_pitch -offset $pdn_m5_offset \
   -spacing [expr {$pdn_m5_pitch / 2 - $pdn_m5_width}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Join the macros' M4 supply bars to the M5 straps that cross them

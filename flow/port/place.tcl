@@ -30,10 +30,7 @@ repair_design
 puts "place: design repaired"
 
 # Legalize
-# Port buffers crowd the right edge's corners, where the default reach of 500 sites and 100 rows left cells
-# of the replay FIFO unplaced (DPL-0036). Twice that reach clears them.
-set legal_reach {1000 200}
-detailed_placement -max_displacement $legal_reach
+detailed_placement
 optimize_mirroring
 puts "place: detailed placement done"
 
@@ -41,7 +38,7 @@ puts "place: detailed placement done"
 # Hold waits for the clock tree, because the clocks are still ideal here.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
-detailed_placement -max_displacement $legal_reach
+detailed_placement
 check_placement -verbose
 puts "place: timing repaired"
 

@@ -48,11 +48,11 @@ set macro_halo_x 3.0
 set macro_halo_y 1.5
 
 # Power grid
-# M1 and M2 follow the rows, M3 straps feed the rails, and M5 straps carry the pins for the top. The M5
-# pitch is below the macro width, so every macro has straps of both nets across its M4 supply bars.
-set pdn_m3_width 0.09
-set pdn_m3_pitch 5.4
-set pdn_m3_offset 1.35
+# M1 and M2 follow the rows, and M5 straps feed the rails and carry the pins for the top. The M5 pitch is
+# below the macro width, so every macro has straps of both nets across its M4 supply bars. There are no
+# M3 straps, because the legalizer keeps scan flops clear of them. At a 2.7 um spacing they left room
+# for a flop in only half of each row, and on P58 the replay FIFO's flops by the store pins were
+# legalized up to 73 um away, 130 of them past the index macros.
 set pdn_m5_width 0.216
 set pdn_m5_pitch 5.4
 set pdn_m5_offset 0.675
@@ -78,9 +78,6 @@ set latency_plan {
   fakeregfile_64x64/wclk 0
 }
 set place_setup_margin 0
-
-# Placement blockages in the right edge's two corners, width and height in um
-set corner_blockage_um {11 15}
 
 # Channel beyond each macro's inner edge
 # A macro blocks M1 to M4, so a horizontal wire below its top can pass it only on M2 or M4 beyond its
