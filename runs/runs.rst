@@ -1233,3 +1233,13 @@ where the stage reached has none yet. The records named in the last column give 
      - 8
      - 8,860.4
      - the top on P58, laid out on P58's tree-stage views and signed off with its final views, with a second row cut under the notch, slew and capacitance margins in the placement repair and the tree on M6's wire values with 20 ps of hold in hand (69dfe6f, 3257077); tree -22.5 / -190.9 / -6.3 ps, global route -66.3 / -1,296.2 / +3.3 ps, detailed route 19,498 to 8 markers in 9 passes (54 min, a first try killed for memory beside the partition's signoff); slew misses 63 / 3 / 1, IR 1.46%; flat -368.0 / -39.8 / -45.6 ps; same record as P58
+   * - P59
+     - llr_port
+     - signoff
+     - -47.2
+     - -2,831
+     - -0.2
+     - 0
+     - 0
+     - 11,131.9
+     - P58's RTL and synthesis on a grid without M3 straps, without the corner blockages and with the legalizer's default reach (00da4b6); legalization moved no cell more than 8.5 um (P58: 130 replay FIFO flops up to 72.9 um, past the index macros); tree -1.3 / -2.4 / 9.9 ps, global route -18.1 / -1,124.7 / +4.8 ps with no overflow and 26 hold cells, detailed route 32,538 to 0 markers in 11 passes (33 min); figures of signoff's whole run, SIGNOFF FAIL with 23 checks passed (routing on the stale pending row, record); record "Partition grid without M3 straps: the replay FIFO stays beside the store pins"

@@ -6,14 +6,14 @@ llr_port,core_area_um2,18007
 llr_port,die_area_um2,18591.3
 llr_port,excepted_endpoints,868
 llr_port,exceptions,23
-llr_port,hold_slack_ns,-0.003414
+llr_port,hold_slack_ns,-0.000213
 llr_port,max_delays_ns,1
 llr_port,period_ns,1
 llr_port,power_mw,40.283
-llr_port,setup_slack_ns,-0.080676
+llr_port,setup_slack_ns,-0.047164
 llr_port,synth_cells,61669
 llr_port,timed_endpoints,57488
-llr_port,wire_length_um,541956
+llr_port,wire_length_um,467902
 llr_top,bench_nack_to_mac_cycles,14
 llr_top,bench_port_beats_pct,100
 llr_top,cell_area_um2,7805.85
