@@ -106,3 +106,76 @@ It is a depth problem of the replay queue logic, which no layout change here tou
 are now transmit skid entries (``u_tx_skid.entry_data[267]`` at 437.3 ps against a mean of 323.6 ps),
 which give the skew and the port skew; they were not traced. The scheduled pins are within 6.9 ps of
 their plans at SS.
+
+Top result
+----------
+
+T43 is the top on P59 with the top's flow unchanged from T42. Its clock tree and global route were run
+on P59's tree-stage views, which gave 340.7 ps and 135.7 ps of mean insertion; P59's final views give
+326.4 ps and 130.8 ps, against which the own clock tree check judges the partition pins. The detailed
+route went from 20,991 markers to 1 in 9 passes (56 min), an M2 spacing on a pcs_clk0 leaf net as on
+T42.
+
+.. image:: llr_top_t43.png
+   :width: 250
+
+The routed top of T43, drawn from its GDS (``make picture-top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - T42 on P58
+     - T43 on P59
+   * - Setup at SS (ps), endpoints
+     - -286.5, 78
+     - -114.7, 105
+   * - Hold at SS / TT / FF (ps)
+     - -27.9 / -32.4 / -43.8
+     - -13.1 / -31.4 / -60.8
+   * - Slew misses at SS / TT / FF
+     - 63 / 3 / 1
+     - 63 / 3 / 3
+   * - Clock slew at TT
+     - passes
+     - 74.6 ps, 15 pins over 60 ps
+   * - Route markers
+     - 8
+     - 1
+   * - Flat setup / hold slow / hold fast (ps)
+     - -368.0 / -39.8 / -45.6
+     - -182.7 / -39.9 / -31.0
+   * - core_clk mean, latest, skew (ps, flat)
+     - 690.2, 875.1, 192.7
+     - 684.4, 833.8, 144.5
+   * - Banks against -100 ps
+     - six, 24.6 to 31.5 ps early
+     - five, 21.1 to 28.1 ps early
+   * - PCS pins of u_port0 to u_port2, late (ps)
+     - 92.5, 67.1, 32.5
+     - 84.8, 61.1, 45.9
+   * - Static IR drop on VDD (estimate)
+     - 1.46%
+     - 1.38%
+   * - Hold buffers (share of cell area)
+     - 8.35%
+     - 8.04%
+
+The store read data inputs of u_port0 now need -72.8 ps of setup in P59's timing view, where P58's
+needed +258 ps behind its two hold cells. The worst path still ends there: the store link's return
+register is clocked at 780 ps by a leaf of the band region's tree, 126 ps after the partition's flops
+at u_port0 (core clock pin at 328 ps plus 326.4 ps inside), and 617 ps of wire and buffers lie between
+them. The top's hold at FF is worse than T42's (-60.8 ps, on the chain input ``scan_in[8]`` of
+u_port0), and 15 pcs_clk0 flops of port 0's PCS stage see up to 74.6 ps of clock slew at TT, where T42
+passed; the flop named is 27 um from its leaf buffer. Neither was traced further, and the top's flow
+was not changed.
+
+Not run or not checked
+----------------------
+
+No ECO ran on either routed database. The tree-stage views put the top's partition clock pins 14.3 ps
+(core) and 4.9 ps (PCS) earlier than the final views ask for, which adds to the offsets above; the top
+was not laid out again on the final views. The legalizer's rule that keeps scan flops off the M3
+straps was seen in its results (no ``SDFHx1`` of 4,674 FIFO and skid entry flops on P58 covers a strap),
+not read in its source.

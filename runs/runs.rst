@@ -1243,3 +1243,13 @@ where the stage reached has none yet. The records named in the last column give 
      - 0
      - 11,131.9
      - P58's RTL and synthesis on a grid without M3 straps, without the corner blockages and with the legalizer's default reach (00da4b6); legalization moved no cell more than 8.5 um (P58: 130 replay FIFO flops up to 72.9 um, past the index macros); tree -1.3 / -2.4 / 9.9 ps, global route -18.1 / -1,124.7 / +4.8 ps with no overflow and 26 hold cells, detailed route 32,538 to 0 markers in 11 passes (33 min); figures of signoff's whole run, SIGNOFF FAIL with 23 checks passed (routing on the stale pending row, record); record "Partition grid without M3 straps: the replay FIFO stays beside the store pins"
+   * - T43
+     - llr_top
+     - signoff
+     - -114.7
+     - -3,632
+     - -60.8
+     - 0
+     - 1
+     - 8,859.2
+     - the top on P59 with the top's flow of T42, laid out on P59's tree-stage views and signed off with its final views; tree -43.5 / -399.0 / -4.7 ps, global route -79.5 / -1,979.3 / -8.2 ps (the worst at sw0_tx_tuser into u_port0), detailed route 20,991 to 1 marker in 9 passes (56 min); slew misses 63 / 3 / 3, clock slew 74.6 ps at TT (T42: pass), IR 1.38%; flat -182.7 / -39.9 / -31.0 ps; same record as P59

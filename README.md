@@ -8,7 +8,7 @@ delivered once, and gaps are NACKed again when their timers expire. The block is
 1.0 GHz as one top level, `llr_top`, which places one hardened partition, `llr_port`, four times,
 with 28 SRAM macros in all.
 
-![Routed top level](runs/llr_top_t42.png)
+![Routed top level](runs/llr_top_t43.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan and clocking, the interface
 (ports, registers, formats and ordering rules), integration notes, timing budgets, the floorplans of
@@ -17,27 +17,24 @@ both levels, the model checking and the design review.
 ## Status
 
 The design is **not signed off**. Both levels are laid out on the current RTL with the flow of commit
-60e3300: the partition as run P58 and the top as run T42 on it. The figures below are theirs. The partition's whole `signoff run` ended in SIGNOFF FAIL with 21
-checks passed. The top's whole run ended in SIGNOFF FAIL with 21 checks passed, and failed also on the IR and clock
-rows of the previous layout, which it no longer needs and which are removed. `signoff/pending` lists
-every miss with its figure, and the record "Both levels again: a routing band above the index macros,
-buffered gated clock branches and hold repair on the global route" gives the causes. Figures that
-rest on the SRAMs' typical-only Liberty are estimates.
+00da4b6: the partition as run P59 and the top as run T43 on it. The figures below are theirs. The
+partition's whole `signoff run` ended in SIGNOFF FAIL with 23 checks passed, and the top's with 22.
+`signoff/pending` lists every miss with its figure, and the record "Partition grid without M3 straps:
+the replay FIFO stays beside the store pins" gives the causes. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
-In the partition, a band free of cells beyond each macro's inner edge gives the wires that pass the
-index macros room, and the detailed route leaves 2 markers against the odd index macro's edge, which
-LVS and DRC do not see. Long clock wires of the gated trees are buffered and hold is repaired again on
-the global route, so the partition's hold is met at SS and misses by 1.8 and 3.4 ps at TT and FF. Its
-worst setup path (-80.7 ps) is the configuration response input behind one of those hold cells. The
-replay FIFO entries whose clock leaves lie beyond the index macros still arrive late, which keeps the
-core clock's port skew at 122.0 ps.
+The partition's grid has no M3 straps, so the legalizer finds room for the replay FIFO's flops beside
+the store pins, and none is placed left of the index macros below their top. The detailed route ends
+clean, LVS and DRC pass, hold is met at SS and TT and misses by 0.2 ps at FF, and 3 pins miss the slew
+limit at SS. The worst setup path (-47.2 ps) lies inside the replay scheduler's queue logic. The
+transmit skid entries now have the latest clocks, which keep the core clock's skew at 118.7 ps and its
+port skew at 85.0 ps.
 
-T42 was laid out on P58's tree-stage timing views (`ABSTRACT_SOURCE=cts`), so that the top could start
-ahead of the partition's routing, and signed off with P58's final views. A `make` from a clean checkout
-lays the top out on the final views. The top's signal slew misses fall to 63, 3 and 1 pins at SS, TT and
-FF. Its worst setup paths (-286.5 ps) end at u_port0's store read data inputs, whose setup in P58's
-timing view grew by 278 ps with two hold cells in the partition, and its hold misses by 27.9, 32.4 and
-43.8 ps at SS, TT and FF.
+T43 was laid out on P59's tree-stage timing views (`ABSTRACT_SOURCE=cts`), so that the top could start
+ahead of the partition's routing, and signed off with P59's final views. A `make` from a clean checkout
+lays the top out on the final views. Its worst setup paths (-114.7 ps) run from the store links' return
+registers, which a late leaf of the band region clocks, to u_port0's store read data inputs. Hold misses
+by 13.1, 31.4 and 60.8 ps at SS, TT and FF, and 15 pcs_clk0 pins miss the clock slew limit at TT.
 
 The n-well item of the top's LVS stays a 'tool:' row: the command counts the hardened partition's wells
 but not its taps, and the partition's own well check stands in.
@@ -58,25 +55,25 @@ RTL before it).
 
 | Target (the specification's) | Measured | Where |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -80.7 ps in signoff on the routed partition, 203 endpoints, the configuration response input behind a hold cell (P58); top: -286.5 ps, 78 endpoints, store read data into u_port0 behind the partition's hold cells (T42); flat across both levels -368.0 ps (T42 with P58) | signoff, `make flat-timing`, estimates |
-| Hold at SS and FF | partition: passes at SS, -3.4 ps at FF in signoff (P58), one scan chain step between replay FIFO entries; top: -27.9 ps at SS, -43.8 ps at FF (T42); flat -39.8 ps at slow and -45.6 ps at fast (T42 with P58) | signoff, `make flat-timing`, estimates |
-| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 328.4 ps mean, 480.1 ps latest, skew 168.1 ps at SS (P58); top: 690.2 ps mean, 875.1 ps latest, skew 192.7 ps at SS, flat through both levels (T42 with P58) | `make clock-tree` |
-| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: all three macro groups within 5.5 ps of -80 ps and 0 ps (P58); top: six banks 24.6 to 31.5 ps early against -100 ps, u_port0's core clock pin 32.0 ps early, the PCS clock pins of u_port0, u_port1 and u_port2 92.5, 67.1 and 32.5 ps late (T42) | own clock tree check |
-| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 4.98%, 5,441 buffers, on P58's final database, hold open by 3.4 ps; top: 8.35%, 7,251 buffers, on T42's, hold open by 45.6 ps flat | `make hold-buffers-port hold-buffers-top` after `make flat-timing` |
-| SLVT at most 28% of cells | partition: 5.86% (P58); top: 1.53% (T42) | `make slvt-port slvt-top` |
-| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.57% (P58, estimate); top: 1.46% on VDD, 1.28% on VSS (T42, estimate) | signoff ir |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | partition: -47.2 ps in signoff on the routed partition, 117 endpoints, inside the replay scheduler (P59); top: -114.7 ps, 105 endpoints, the store links' return registers into u_port0's store read data (T43); flat across both levels -182.7 ps (T43 with P59) | signoff, `make flat-timing`, estimates |
+| Hold at SS and FF | partition: passes at SS and TT, -0.2 ps at FF in signoff (P59), a chain's first scan input; top: -13.1 ps at SS, -60.8 ps at FF (T43); flat -39.9 ps at slow and -31.0 ps at fast (T43 with P59) | signoff, `make flat-timing`, estimates |
+| core_clk insertion at most 600 ps, skew at most 100 ps | partition: 323.6 ps mean, 437.3 ps latest, skew 118.7 ps at SS (P59); top: 684.4 ps mean, 833.8 ps latest, skew 144.5 ps at SS, flat through both levels (T43 with P59) | `make clock-tree` |
+| Scheduled SRAM offsets at most 150 ps, within 20 ps | partition: all three macro groups within 6.9 ps of -80 ps and 0 ps (P59); top: five banks 21.1 to 28.1 ps early against -100 ps, u_port0's core clock pin 30.1 ps early, the PCS clock pins of u_port0, u_port1 and u_port2 84.8, 61.1 and 45.9 ps late (T43) | own clock tree check |
+| Hold buffers under 8% of cell area (partition), 10% (top) | Not judged while hold is open, because closing hold adds buffers. Partition: 5.44%, 5,942 buffers, on P59's final database, hold open by 0.2 ps; top: 8.04%, 6,981 buffers, on T43's, hold open by 39.9 ps flat | `make hold-buffers-port hold-buffers-top` after `make flat-timing` |
+| SLVT at most 28% of cells | partition: 5.44% (P59); top: 1.66% (T43) | `make slvt-port slvt-top` |
+| Static IR drop at most 3% (1% partition, 2% top) | partition: 0.57% (P59, estimate); top: 1.38% on VDD (T43, estimate) | signoff ir |
 | Port throughput at least 100% (`port_beats_pct`) | 100.00 | testbench, workload run |
 | NACK to MAC at most 16 cycles (`nack_to_mac_cycles`) | 14 (13 by the latency table) | testbench, workload run |
-| No control output unknown after reset (four-state simulation) | passes on the RTL and on the top's netlist (T42) | `make xcheck`, `make xcheck-netlist` |
-| Scan shift through every chain | passes: the partition's 9 chains (P58), the top's 44 with the partition's (T42) | `make scan-port scan-top` |
+| No control output unknown after reset (four-state simulation) | passes on the RTL and on the synthesized netlists of both levels | `make xcheck`, `make xcheck-netlist` |
+| Scan shift through every chain | passes: the partition's 9 chains (P59), the top's 44 with the partition's (T43) | `make scan-port scan-top` |
 | Partition about 25,000 cells, top about 16,000 | partition 61,669 synthesized (13,878 flops); top 27,955 (8,788 flops) | synthesis, signoff size |
 
 Measured outline of each level:
 
 | Level | Die (um) | Core (um) | Notes |
 |---|---|---|---|
-| `llr_port` | 136.350 x 136.350 | 134.190 x 134.190 | 54.0% starting utilization (P58) |
-| `llr_top` | 402.840 x 792.720 | | L shape: notch of 136.512 x 584.820 um at the upper right, 25.0% of the die (T42, on P58's outline, the same as P57's) |
+| `llr_port` | 136.350 x 136.350 | 134.190 x 134.190 | 54.0% starting utilization (P59) |
+| `llr_top` | 402.840 x 792.720 | | L shape: notch of 136.512 x 584.820 um at the upper right, 25.0% of the die (T43, on P59's outline, the same as P58's) |
 
 The partition is about twice the planned size. It holds about 13,900 flops against the plan's 6,600:
 the 16-beat replay FIFO, the 8-beat `sw_rx` FIFO and the receive tracker's delay line are 256 bits
