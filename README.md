@@ -19,6 +19,9 @@ both levels, the model checking and the design review.
 The design is **not signed off**. Both levels are laid out on the current RTL with the flow of commit
 00da4b6: the partition as run P59 and the top as run T43 on it. The figures below are theirs. The
 partition's whole `signoff run` ended in SIGNOFF FAIL with 23 checks passed, and the top's with 22.
+Both also failed their record check on figures of earlier layouts. The figures are renewed in
+`runs/signoff.csv`, but the top's power figure there comes from a run without the testbench's activity,
+so the top's record check will still differ on power.
 `signoff/pending` lists every miss with its figure, and the record "Partition grid without M3 straps:
 the replay FIFO stays beside the store pins" gives the causes. Figures that rest on the SRAMs'
 typical-only Liberty are estimates.
